@@ -1,0 +1,65 @@
+// Three-entry request queue of key beats with their profile fields.
+module tile_queue #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             reset,
+  input  logic             push,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int DEPTH = 3;
+
+  logic [1:0]       count;
+  logic [DEPTH-1:0] write_select;    // one-hot
+  logic [DEPTH-1:0] read_select;     // one-hot
+  logic             full;
+  logic [WIDTH-1:0] entries [DEPTH];
+
+  assign full = count == 2'(DEPTH);
+  assign head_valid = count != 2'd0;
+
+  // POINTERS AND COUNT
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= 2'd0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+    end else begin
+      count <= count + 2'(push) - 2'(pop);
+      write_select <= push ? {write_select[DEPTH-2:0], write_select[DEPTH-1]} : write_select;
+      read_select <= pop ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+      assert (!(push && full && !pop));
+      assert (!(pop && !head_valid));
+    end
+  end
+
+  // ENTRIES
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push && write_select[i]),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entries[i] <= write_data;
+    end
+  end
+
+  // HEAD
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (entries[i] & {WIDTH{read_select[i]}});
+    end
+  end
+
+endmodule
