@@ -7,7 +7,7 @@ receives exactly one response for each request, in the cycle 17 cycles after
 the request was issued. Eight engine tiles (``hash_tile``) compute the hashes.
 This note gives what is seen at the ports of both levels and in the
 configuration registers, fully enough to verify the design from. The plan
-(doc/plan.rst) gives the pipeline, floorplan and clocking.
+gives the pipeline, floorplan and clocking.
 
 Conventions
 -----------

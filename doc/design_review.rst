@@ -1,0 +1,177 @@
+Design review
+=============
+
+Each row is a case that breaks the plan as first written, with its fix and
+the test or run that covers it. Findings R1 to R12 come from the review of the
+first architecture and S1 to S3 from a second review of the plan. No target was
+relaxed to close any of them.
+
+Tests are testbench runs named by their plusarg. The assertions are the RTL's
+own (one arrival per stage per cycle, arrival in exactly the predicted cycle,
+no queue overflow). The pipeline model of the reservation and the message
+model of the contexts run under ``make model``. Status is updated as the
+tests and runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Stage 1 takes engine E in cycle 0, stage 0's lookup A takes E in cycle 1
+       and waits two cycles, and stage 0's lookup B takes an idle engine in
+       cycle 2. A and B arrive in the same cycle on stage 0's one return bus
+       and bank write port, and one result and its context are lost.
+     - high
+     - Exact schedule of every engine, and a 32-entry arrival mask per stage
+       with a start delay of up to three cycles (interface specification,
+       section Reservation).
+     - ``+test=mixed``, ``+test=two_beat``, ``+test=review``, one-arrival
+       assertion, pipeline model
+     - open
+   * - R2
+     - Returns still in flight were counted in the prediction, which put every
+       lookup at full one-beat load two cycles later than it arrived. The key's
+       own second beat was left out, and a two-beat key on an idle engine
+       always missed.
+     - high
+     - The reservation unit keeps each engine's schedule in lane cycles from
+       its own grants, with nothing returned from the tiles, and the
+       prediction is exact.
+     - ``+test=workload``, ``+test=two_beat``, predicted-arrival assertion,
+       pipeline model
+     - open
+   * - R3
+     - A two-beat key was admitted like one beat but took two queue entries.
+       Four two-beat keys granted to one engine two cycles apart leave four
+       beats for three entries, and a key granted right after a two-beat grant
+       meets the second beat at the engine's crossbar input.
+     - high
+     - A two-beat key counts four lane cycles, the engine is blocked in the
+       cycle after a two-beat grant, and the queue-room rule of S1 bounds the
+       queue.
+     - ``+test=two_beat``, queue-overflow assertion, pipeline model
+     - open
+   * - R4
+     - A lookup that found no engine was answered in its nominal slot. Lookup A
+       holds slot 17 from cycle 0, B is refused in cycle 2 and is also placed
+       in slot 17, and one of the two responses is lost.
+     - high
+     - Every request's slot is its issue cycle plus 17, and slots of one stage
+       never collide.
+     - ``+test=two_beat``, ``+test=review``, the testbench's check of one
+       response per request
+     - open
+   * - R5
+     - Contexts were named by index alone. P misses with context 5, the
+       complex is reset, Q misses later and fills context 5, and P's second
+       pass returns Q's result under P's tag and frees it, after which Q
+       misses on every pass.
+     - high
+     - Each context keeps a state, its tag and an age in flops. A second pass
+       is served only on a matching tag and otherwise gets a miss with no
+       context, and contexts age out.
+     - ``+test=recirc``, ``+test=reset``, ``+test=review``, message model
+     - open
+   * - R6
+     - After a scan load, calendar slot 9 holds valid with a stale tag while
+       its clock gate stays closed through the minimum reset. On the first lap
+       the stage gets a response for a packet it never issued.
+     - high
+     - Every register with a reset is ungated or behind a gate whose enable
+       includes the reset.
+     - ``+test=reset`` from a random start state
+     - open
+   * - R7
+     - A configuration write in mid-traffic had no issue cycle dividing old
+       from new profiles. A lookup issued before the write waited in a busy
+       tile and used the new seeds, a later one on an idle tile used the old
+       ones, and a lookup could mix old seeds with new group sizes.
+     - medium
+     - The profile is read once as the key enters the tile and travels with
+       the queue entry, and configuration reaches every tile at the lookups'
+       depth (interface specification, section Configuration).
+     - ``+test=config``
+     - open
+   * - R8
+     - The 66 um band had to carry about 2,940 wires across its middle cut
+       (four request buses of 396 and eight return buses of 169) against 1,430
+       to 1,800 usable M4 and M6 tracks.
+     - high
+     - The return path collects by OR along the band, which leaves about
+       2,260 wires. The band is 110 um and the outline about 462 x 297 um
+       (the plan, section Floorplan).
+     - top congestion map after global route, floorplan check
+     - open
+   * - R9
+     - The outline had no margin and tile 4 covered the southwest corner where
+       the clock enters. The trunk had to cross 87 um of tile with no buffer
+       site, and the south row's south-edge pins faced off the die.
+     - high
+     - A south channel of 10 um with ``clk`` at its west end.
+     - floorplan check of pin sides and channels
+     - open
+   * - R10
+     - In the reservation cycle, stage 3's request travelled about 142 um to
+       the middle of the band and back. With 600 to 720 ps of grant logic that
+       exceeded the roughly 750 ps available.
+     - medium
+     - The control bits go from the pins straight to the reservation unit in
+       cycle 0, and only the keys wait in their sections.
+     - placement timing of the reservation paths at SS
+     - open
+   * - R11
+     - Six macros turned to face north span 184.8 um against a section then
+       about 94 um wide. Their M4 supply stripes would also run parallel to
+       the M5 straps, with no crossings for vias.
+     - medium
+     - The macros stay unturned, as three R0 and MY pairs facing 10 um
+       channels, about 80 um a section.
+     - floorplan check of macro orientation
+     - open
+   * - R12
+     - About 6,600 scan flops and at least 10,800 XOR2 with the rest came to
+       4,700 to 5,200 um2 of cells, 64 to 71% of a 7,300 um2 tile against the
+       62% target.
+     - medium
+     - The tile is about 104 x 80 um with the profile fields in the queue, and
+       is resized from the first synthesis.
+     - placed utilization of the tile
+     - open
+   * - S1
+     - The admission rule "an engine with more than three beats granted and
+       not started cannot be chosen" still admits a late two-beat key to an
+       engine with three beats queued, and the three-entry tile queue
+       overflows.
+     - high
+     - The queue-room rule (interface specification, section Reservation).
+     - ``+test=two_beat``, ``+test=review``, queue-overflow assertion,
+       pipeline model
+     - open
+   * - S2
+     - A two-beat key whose first beat is refused in the last cycle of a reset
+       has its second beat accepted in the first ready cycle. Marked only by
+       ``last``, that beat was taken as a one-beat key and answered with a
+       response the stage never asked for.
+     - medium
+     - The CONTINUE kind, and a CONTINUE beat without an accepted first beat
+       of a two-beat key in the cycle before is discarded (interface
+       specification, section Request kinds).
+     - ``+test=reset``, ``+test=review``
+     - open
+   * - S3
+     - The cycle table left out the tile's input register stage. Counted
+       properly, a two-beat key on an idle engine arrives in cycle 14 and
+       writes its bank word in its read cycle, and every two-beat lookup
+       misses its slot.
+     - high
+     - The lanes start in cycle 5 and the fourth modulo cycle loads the
+       tile's output register. A two-beat key then arrives in cycle 13 (the
+       plan, section Pipeline).
+     - ``+test=two_beat``, predicted-arrival assertion, pipeline model
+     - open

@@ -1,0 +1,615 @@
+Hash-engine access complex plan
+===============================
+
+The hash-engine access complex (``hash_complex``) computes CRC-32 hashes for
+four neighboring match-action stages of a switch pipeline. Each stage port
+issues at most one request beat a cycle. A lookup carries a 384-bit masked key
+(a 768-bit key takes two beats), a profile and a packet tag. Every request is
+answered exactly 17 cycles after its issue, with its result or with a miss
+flag, and a stage is never stalled. A stage that gets a miss recirculates the
+packet and collects the result on the second pass from a recirculation
+context.
+
+Eight identical engine tiles (``hash_tile``) do the hashing. A tile runs
+``LANES`` CRC-32 lanes over 192-bit half beats, and an engine takes a new
+one-beat key every two cycles. With six lanes, four lanes hash the ways of a
+cuckoo table, and the ECMP and LAG lanes feed a modulo select that gives 16-bit
+member indexes. Eight engines at one key per two cycles match four ports at
+one key per cycle. The complex therefore sustains four lookups a cycle, 4.2 G
+lookups/s at 1.05 GHz. The rate does not depend on ``LANES``, because the
+lanes of an engine work side by side.
+
+What is seen at the ports of both levels and in the configuration registers
+is specified in the interface specification, and this note does not repeat
+it. Figures marked as estimates rest on counts made before the first
+synthesis, on wire estimates or on the SRAMs' typical-only timing views.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - core clock (``core_clk``, mode ``func``)
+     - 952 ps (1.05 GHz) at SS, 0.63 V, 100 C
+   * - scan shift clock (``scan_clk``, mode ``shift``)
+     - 10 ns, exclusive with ``core_clk``
+   * - clock uncertainty
+     - 30 ps setup, 10 ps hold, hold also checked at FF
+   * - stage port delays
+     - 430 ps input, 480 ps output
+   * - clock insertion and skew
+     - insertion at most 650 ps to any flop, skew at most 120 ps across the
+       hierarchy and 60 ps inside a tile
+   * - threshold voltage mix
+     - SLVT at most 25% of cells, LVT unrestricted
+   * - tile
+     - 62% starting utilization, channels between tiles at most 12 um
+   * - routing layers
+     - tiles M1 to M6, top M1 to M7, M8 and M9 for power only
+   * - static IR drop
+     - at most 3% per rail at 1.25 times the peak workload's power
+   * - throughput
+     - 4.2 G lookups/s in the sustained one-beat workload
+
+Hierarchy
+---------
+
+The tile is logic-only, hardened once and placed eight times. The top holds
+everything else, including all 24 SRAM macros. The eight tiles are
+instantiated one by one as ``u_tile_0`` to ``u_tile_7``, without a generate
+loop, so that instance names stay plain in the flow and in reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+     - Cells (estimate)
+   * - top
+     - ``hash_complex``
+     - stage ports, reservation unit, calendars, contexts, request and return
+       crossbars, configuration decoder, 24 macros
+     - 40,000 of its own
+   * - tile
+     - ``hash_tile``
+     - input register, profile table, three-entry queue, ``LANES`` CRC lanes,
+       ECMP and LAG modulo select, output register
+     - 32,000 each
+
+That gives about 296,000 cells in all. SRAMs and clock gates sit behind the
+wrappers ``sram_64x64_1r1w``, ``sram_128x64_1r1w`` and ``clock_gate``.
+
+``LANES`` is 6. The design supports 2 to 6. A bank word of 192 bits holds the
+result of 32 x (``LANES`` - 1) bits and an error bit, which is 161 bits at
+six lanes and 193 bits at seven. A fourth macro per bank is not in the macro
+count. The first synthesis may still set ``LANES`` lower within that range.
+
+Pipeline
+--------
+
+The cycle map below is for a request issued in cycle 0, granted an idle engine
+with no delay. The general rule for the start cycle and the arrival cycle is
+in the interface specification, section Reservation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - stage port
+     - key into the port register of its section, and valid, kind, last and
+       profile straight into the reservation unit at the middle of the band
+   * - 1
+     - reservation unit
+     - engine, delay, arrival cycle and context chosen, grant registered
+   * - 2
+     - request crossbar
+     - 4:1 select for each tile, into the band register above the tile's
+       column
+   * - 3
+     - band to tile
+     - wire across the band and channel into the tile's input register
+   * - 4
+     - tile
+     - profile read, queue write
+   * - 5 on
+     - tile lanes
+     - from the start cycle, two lane cycles for each 384-bit beat
+   * - next 4
+     - tile modulo select
+     - ECMP and LAG member indexes, with the way hashes waiting alongside.
+       The fourth cycle loads the tile's output register.
+   * - arrival
+     - return path
+     - wire from the tile's output register into the band register above its
+       column
+   * - arrival + 1
+     - return crossbar and banks
+     - collect by OR along the band into the stage's section, parked or
+       context bank write
+   * - 15
+     - calendar
+     - slot read, bank read address
+   * - 16
+     - calendar
+     - bank data into the response register
+   * - 17
+     - stage port
+     - response on ``sN_rsp_*``
+
+A one-beat key on an idle engine runs its lanes in cycles 5 and 6 and arrives
+in cycle 11. A two-beat key runs its lanes in cycles 5 to 8 and arrives in
+cycle 13, writes the parked bank in cycle 14 and is read in cycle 15. Cycle 13
+is therefore the last arrival that meets the slot.
+
+This corrects the first cycle table (Hash-engine access complex:
+architecture, section Pipeline and reservation). That table started the lanes
+in cycle 4 and put the tile's input register, profile read and queue write
+into cycle 3, which leaves no cycle for the wire from the band to the south
+row. With the input register in its own cycle and a separate result register
+after the modulo select, a two-beat key on an idle engine would arrive in
+cycle 14 and write its bank word in its read cycle, so every two-beat lookup
+would miss its slot. We start the lanes in cycle 5 and let the fourth modulo
+cycle load the output register, which restores arrival in cycle 13.
+
+Because every tile sees the same crossbar depth in both directions, the
+arrival cycle depends only on the start cycle and the key length. Note that the
+long wires along the band fall into cycle 2 (port register to the column's
+select) and arrival + 1 (column to the stage's section), not into the cycles
+that cross into the tiles.
+
+Reservation
+-----------
+
+The reservation unit sits at the middle of the band and decides every lookup
+in cycle 1, in a single cycle. Its rules are given in the interface
+specification, sections Reservation and Contexts. In outline:
+
+- The unit keeps an exact schedule of each engine, built from its own grants.
+  No credit comes back from the tiles, and the predicted arrival cycle is
+  the real one.
+- Each stage has a 32-entry arrival mask, because a stage's return path and
+  bank take one result a cycle. A start may be delayed by up to three cycles
+  to find a free arrival cycle, and the delay travels with the request.
+- A queue-room rule keeps every tile's three-entry queue from overflowing.
+- Ports are served in a rotating order. A port takes the eligible engine with
+  the earliest arrival, is granted late with a context when that arrival
+  misses the slot, and gets a miss with no context when no context is free.
+
+The unit's path is the tightest at the top. To fit it in one cycle, the
+control bits of every port go from the pins to the middle of the band in
+cycle 0, and only the keys wait in their sections. The 430 ps input delay
+leaves 522 ps for that wire. The farthest control pin is about 220 um from the
+middle, about 180 ps at the 0.8 ps/um derived under Tile port budgets, which
+leaves about 270 ps after setup and uncertainty (estimate).
+
+Memories
+--------
+
+Each stage owns one parked-result bank and one recirculation-context bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Per stage
+     - Macros
+     - Word address
+   * - parked-result
+     - 64 x 192
+     - three ``fakeregfile_64x64`` (64x64, 1R1W)
+     - slot modulo 64
+   * - recirculation-context
+     - 128 x 192
+     - three ``fakeregfile_128x64`` (128x64, 1R1W)
+     - context index
+
+A word holds the 160-bit result and the key-length error bit. A parked word
+is written in cycle arrival + 1, at the latest in cycle 14, and read in cycle
+15. It is always written at least one cycle before it is read, and the macro
+never sees a read and a write of one word in one cycle.
+
+A context's state (free, waiting, filled), its age and its 16-bit tag are
+kept in flops, not in the bank. The tag must be there because a second pass
+compares it while the context is still waiting, before any result exists. A
+context word can be written in the cycle in which a second pass reads it. The
+macro then returns the old word, and the state in flops still says waiting,
+so the old word is never returned.
+
+The kit's macros have typical timing views only (0.7 V, 25 C), and every
+figure that rests on them is an estimate. The views give 218 ps from read
+clock to data and 50 ps of setup and of hold on every input. The hold
+requirement needs delay cells on the short write paths from the nearest
+column. The macros measure 8.36 x 28.0 um (64x64) and 8.36 x 33.6 um
+(128x64), carry all signal pins on the left edge in M4, and block M1 to M4.
+
+Tile
+----
+
+The tile holds its input register, a 16-entry profile table, the three-entry
+queue of 384-bit beats, the lanes, two modulo-select units, the waiting way
+hashes and its output register. The profile entry is read once, in cycle 4,
+and its fields travel with the queue entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Derivation
+     - Flops
+   * - profile table
+     - 16 x (6 seeds x 32 + 32 group-size bits + 7 control bits)
+     - 3,696
+   * - queue
+     - 3 x (384 key bits + 231 profile bits) and control
+     - about 1,850
+   * - edge registers, lanes, modulo select, waiting hashes
+     - 444 in, 172 out, 192 lane state, about 900 in the modulo pipeline and
+       the waiting way hashes
+     - about 1,750
+   * - total
+     -
+     - about 7,300
+
+Each lane's next state is a linear function of 192 key bits and 32 state
+bits. For the six polynomials, that 32 x 224 matrix holds 2,850 to 3,750 ones,
+and without common terms each lane needs 2,800 to 3,700 XOR2. Synthesis
+rarely saves more than about half by reusing terms. We plan on at least 1,800
+XOR2 a lane, 10,800 a tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Basis
+     - Area (estimate)
+   * - 7,300 scan flops
+     - ``SDFHx1``, 0.365 um2
+     - 2,660 um2
+   * - 10,800 XOR2
+     - ``XOR2xp5``, 0.131 um2
+     - 1,420 um2
+   * - profile read mux, queue select, modulo units, clock gates, buffers
+     -
+     - about 1,000 um2
+   * - total
+     -
+     - about 5,100 um2
+
+At 62% the tile needs about 8,200 um2. We take 104 x 80 um (8,320 um2, 61%).
+The long side lies along the band, because all 616 request, configuration and
+response pins sit on the north edge. On M5 they take 616 of the edge's 2,166
+tracks, fewer than one in three, and keep clear of the tile's M5 straps.
+Clock, reset and scan pins sit on the south edge.
+
+Floorplan
+---------
+
+The band runs along the north edge under the stage pins and holds all of the
+top's own logic and the macros. It is cut into four sections, stage 0 to stage
+3 from west to east, each about 115 um wide. Eight tiles lie below it in two
+rows of four, unmirrored, tiles 0 to 3 in the north row and 4 to 7 in the
+south row, west to east.
+
+- A section holds its port registers under its pins, its calendar, its
+  contexts and its six macros. The macros stay unturned, as three pairs of R0
+  and MY, each pair facing a channel of about 10 um between its two macros
+  (2 x 8.36 + 10 = 26.7 um a pair, about 80 um for three). Unturned macros
+  keep their M4 supply stripes across the band's M5 straps.
+- Pair k holds bit slice k of both banks and takes the same 64 bits of the
+  return bus and of the response.
+- The reservation unit and the configuration decoder sit at the middle of the
+  band. The request crossbar's select and the return band registers for a
+  column sit in the lowest 20 um of the band above that column.
+- The south row's request and response wires pass over the north-row tile
+  above on M7 and drop to their pins in the row channel.
+
+Band height
+~~~~~~~~~~~
+
+The band's height is set by the wires crossing a section boundary, worst at
+the cut between stages 1 and 2, not by its cells.
+
+- Every port's request bus crosses the cut once on its way to the far columns.
+  A bus is 396 wires (the 384-bit beat, its profile and about eight bits of
+  beat control), 1,584 for four ports.
+- The return path collects by OR along the band, since at most one result a
+  cycle reaches each stage. A stage's bus is about 170 wires (the 160-bit
+  result, valid, error, the late flag and a 7-bit index), 680 for four stages.
+- That is about 2,264 wires on the horizontal layers M4 and M6.
+
+M4 has 20.8 tracks per um and M6 15.6. We assume about 27 usable tracks per um
+for both together, about three quarters, the rest going to the band's M6
+straps and to pin access. The wires then need about 84 um. The macros block M4
+over about 38 um of the band's height (33.6 um and halo) where they stand,
+which costs about 590 tracks. A band of 110 um gives 110 x 27 - 590, about
+2,380 usable tracks, a margin of about 5% over the 2,264 wires. The margin is
+small, and the global route's congestion map of the top is its check.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Stack
+     - Size
+   * - west to east
+     - 5 um edge, four tiles of 104 um, three channels of 12 um, 5 um edge
+     - 462 um
+   * - south to north
+     - 10 um south channel, tile row of 80 um, 12 um row channel, tile row
+       of 80 um, 5 um gap, 110 um band
+     - 297 um
+
+The die is about 462 x 297 um, 1.56 to 1, with the long side north. The 5 um
+edges and gap keep the tiles off the die edge and out of the band's cell
+rows.
+
+Channels
+~~~~~~~~
+
+The column channels and the row channel are 12 um, the limit, and the south
+channel 10 um. A channel carries a segment of the clock trunk on double-width
+M6 and M7 with its buffers, the reset and scan wires of the tiles beside it
+and, in the row channel, the via stacks from M7 down to the south row's pins.
+The longest unbuffered stretch of a crossbar wire is from the band's lower
+edge over a north-row tile to a south-row pin, 5 + 80 + 12 = 97 um, which is
+inside one repeater span (see Tile port budgets). No repeaters are therefore
+needed in the row channel.
+
+Stage pins
+~~~~~~~~~~
+
+Each stage has 408 inputs and 187 outputs on the north edge, within its
+section of about 115 um. Inputs are placed on M5 at 0.24 um (every fifth
+track), about 98 um, and outputs on M7 at 0.512 um (every eighth track),
+about 96 um. The edge carries 2,380 signal pins. ``clk`` and ``rst_n`` enter
+at the southwest corner, and ``scan_en``, ``scan_in`` and ``scan_out`` sit on
+the south edge, the pins of tiles k and k + 4 under column k.
+
+Tracks over the north row
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A south-row tile needs about 600 wires (616 pins) from the band, and they pass
+over the north-row tile on M7, the only vertical layer the top has over a
+tile. A 104 um tile width gives 1,625 M7 tracks at 0.064 um. The top's M7
+power straps over a tile are planned to take at most a quarter of them, which
+leaves about 1,200, twice what is needed.
+
+Clocks and reset
+----------------
+
+``core_clk`` (952 ps, mode ``func``) and ``scan_clk`` (10 ns, mode ``shift``)
+are both defined on the one port ``clk``. The chip selects the tester clock at
+its spine, so the two never run together, the complex has no clock mux, and
+the two clocks are exclusive in the constraints.
+
+``clk`` enters at the west end of the south channel. The top builds one
+balanced trunk, on double-width, double-spaced M6 and M7, through the south
+channel, the column channels, the row channel and the band, to the eight
+tiles' clock pins and to its own registers. Each tile has its own tree from
+its south-edge pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock budget
+     - Derivation
+     - Value
+   * - every flop
+     - insertion at most 650 ps and skew at most 120 ps
+     - 530 to 650 ps
+   * - tile tree, pin to flop
+     - farthest flop about 132 um from the pin, about five buffer levels and
+       the clock gate
+     - under about 200 ps (estimate)
+   * - top, port to the farthest tile pin
+     - 650 - 200
+     - about 450 ps
+   * - trunk to tile 3's pin
+     - about 500 um at about 0.5 ps/um, the rest is balancing delay
+     - about 250 ps (estimate)
+   * - band's northeast corner
+     - about 750 um at about 0.5 ps/um and a local tree, then delayed to at
+       least 530 ps
+     - about 475 ps (estimate)
+
+Register groups with an enable (profile table, queue entries, calendar slots,
+pipeline data) are gated through ``clock_gate``, whose test enable is
+``scan_en``. The reset is synchronous, since no ASAP7 scan flop has an
+asynchronous reset. A register with a reset is either ungated or behind a
+gate whose enable includes the reset, so the reset reaches it whatever its
+enable. Datapath registers have no reset.
+
+``rst_n`` is registered once at the southwest corner, and that register resets
+the top's logic and drives every tile's ``rst_n`` pin. Each tile registers it
+again, and a tile's reset therefore runs one cycle behind the top's. The net
+from the corner register must reach the band's far corner, about 750 um away,
+within the cycle. At 0.8 ps/um and with the register's own delay that takes
+about 700 ps (estimate). Its fanout stays small because datapath registers
+have no reset.
+
+The minimum reset length is 2 cycles. With ``rst_n`` low in cycles R to
+R + n - 1, the top's registers are cleared at the ends of cycles R + 1 to
+R + n and the tiles' at the ends of R + 2 to R + n + 1. During cycle R + 2 a
+tile's output register can still hold a result from before the reset, because
+the tile is first cleared at the end of that cycle. The top must be cleared at
+the end of R + 2 as well, or its band register would take that result and
+write it to a bank in R + 3. That needs n >= 2. With two cycles the two levels
+are in reset together in cycle R + 2, and nothing from before the reset
+reaches a bank after it. The requests in flight are cleared the same way,
+since every beat inside a tile is cleared at the end of R + 2. The port
+behaviour around a reset is given in the interface specification, section
+Ready and reset.
+
+Scan
+----
+
+The design is full scan. Every chain stays inside one level. No chain
+crosses from the top into a tile, and none needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in`` and ``scan_out`` bits
+     - Flops per chain (estimate)
+   * - four in tile k
+     - 4k to 4k + 3
+     - about 1,830 (7,300 / 4)
+   * - eight of the top's own
+     - 32 to 39
+     - about 2,700 (22,000 / 8)
+
+The top's 22,000 flops are mostly the contexts (4 x 128 x 21 bits, 10,752),
+the port, band and response registers (about 7,000) and the calendars (about
+3,500). The top's chains set the shift time, about 27 us a load at 10 ns.
+The 40 scan inputs, 40 scan outputs and ``scan_en`` sit on the south edge.
+In mode ``shift``, ``scan_en`` is held high and every clock gate is open
+through its test enable.
+
+Tile port budgets
+-----------------
+
+Every tile input and output is registered at the tile's edge. The tile is
+constrained with an input delay of 650 ps and an output delay of 650 ps, which
+leaves 302 ps inside the tile on each side. Both are counted from the clock as
+it reaches the flops at either end, since the skew target keeps the band's
+registers and the tile's flops within 120 ps of each other. The tile's
+constraints therefore count the port delays from the mean clock arrival at
+its flops. Counted from the clock pin instead, the tile's own tree of about
+200 ps would be charged against its outputs.
+
+The band register for a column sits in the lowest 20 um of the band. A
+south-row pin is at most 20 + 5 + 80 + 12 = 117 um below it and at most 104 um
+across, about 220 um in all.
+
+For the repeated-wire delay at SS, ``BUFx4f`` in the LVT SS library has about
+20 ps of intrinsic delay and drives like about 1.1 kohm. The kit's RC for M6
+and M7 is about 12 ohm and 0.16 fF per um. A 150 um span then takes about 20 +
+1.1 x 25 + 1.8 x 13, about 71 ps, or 0.5 ps/um. With the flow's average signal
+RC (32 ohm and 0.17 fF per um) it is 0.7 to 0.8 ps/um. We budget 0.8 ps/um,
+176 ps for the 220 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, top side
+     - Items
+     - ps (estimate)
+   * - band register to far tile's input
+     - clock to output 90, wire 176, skew 120, 5% OCV 13
+     - about 400, 250 inside the 650 ps budget
+   * - far tile's output to band register
+     - wire 176, setup 40, uncertainty 30, skew 120, 5% OCV 9
+     - about 375, 275 inside the 650 ps budget
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, tile side
+     - Items
+     - ps (estimate)
+   * - input pin to input register
+     - pin buffer 20, setup 40, uncertainty 30
+     - about 90 of 302
+   * - output register to output pin
+     - clock to output 90, pin buffer 20, uncertainty 30
+     - about 140 of 302
+
+Both ends together use about 500 ps of the 952 ps cycle. The other long paths
+of the top stay inside one cycle as well. Cycle 2 runs from a port register up
+to about 350 um along the band to a column's select (about 500 ps with the
+select and setup). Cycle arrival + 1 runs from a column up to about 440 um to
+the far section's macros (about 570 ps with the OR and the macro's 50 ps
+setup, an estimate).
+
+Power
+-----
+
+Supply enters through a VDD and VSS checkerboard of bumps at 50 um over the
+whole block, which are the grid's sources in sign-off. The top's grid is an M8
+and M9 mesh under the bumps, M7 straps down to the tiles' M6 pins and the
+band's M5 and M6 straps, and a macro grid over the SRAMs' M4 supply stripes. A
+tile's grid is M1 and M2 rails with M5 and M6 straps and pins on M6, designed
+once and never thinned to recover tracks. The tile pitch (116 um across, 92 um
+down) is not a multiple of 50 um, and each instance meets the bumps at a
+different phase.
+
+The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
+scales with current, so at the workload's own power the limit is 3% / 1.25 =
+2.4%. We share it between the levels, and the shares add at each instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Measured from
+     - Share at the workload's power
+   * - tile
+     - its M6 pins
+     - 0.6%
+   * - top
+     - the bumps to the tiles' pins and the band's cells
+     - 1.8%
+   * - sum at each tile instance
+     -
+     - 2.4%
+
+Each SRAM macro counts as 1.2 mW, 28.8 mW for the 24. The drop at every one of
+the eight instances is checked against the sum, since the bumps fall
+differently over each.
+
+First synthesis
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - First synthesis
+   * - tile cells
+     - 32,000
+     - pending
+   * - tile flops
+     - 7,300
+     - pending
+   * - tile XOR2
+     - at least 10,800
+     - pending
+   * - tile cell area
+     - 5,100 um2
+     - pending
+   * - tile utilization at 104 x 80 um
+     - 62%
+     - pending
+   * - top cells of its own
+     - 40,000
+     - pending
+   * - top flops
+     - 22,000
+     - pending
+   * - SLVT share
+     - at most 25%
+     - pending
+   * - worst setup slack at SS, tile and top
+     - 0 or more
+     - pending
+   * - peak workload power, tile and top
+     -
+     - pending
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The outline and the tile size above stay estimates
+until the first synthesis and placement confirm them.
