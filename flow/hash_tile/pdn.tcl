@@ -1,0 +1,30 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# LAYERS
+# Rails lie on the cells' supply pin layer and the horizontal layer above it. Straps take the
+# tile's top layer and the vertical layer below it, and the top joins the top layer from above.
+set tech [ord::get_db_tech]
+set top [$tech findLayer $signal_top_layer]
+set straps [$tech findRoutingLayer [expr {[$top getRoutingLevel] - 1}]]
+set tap [[ord::get_db] findMaster $tap_cell]
+set supply_pin [lindex [[lindex [[$tap findMTerm VDD] getMPins] 0] getGeometry] 0]
+set rail [[$supply_pin getTechLayer] getName]
+set rail_width [ord::dbu_to_microns [$supply_pin getDY]]
+set rail_above [[$tech findRoutingLayer [expr {[[$supply_pin getTechLayer] getRoutingLevel] + 1}]] getName]
+
+# GRID
+# Straps repeat every 10.8 um, four times the rail pitch of 2.7 um per rail pair, which keeps
+# the drop inside the tile far under its 0.6% share and leaves most M5 and M6 tracks to signals.
+define_pdn_grid -name core -voltage_domains CORE -pins [$top getName]
+add_pdn_stripe -grid core -layer $rail -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $rail_above -width $rail_width -followpins
+add_pdn_stripe -grid core -layer [$straps getName] -width 0.12 -pitch 10.8 -spacing 5.28 -offset 2.7
+add_pdn_stripe -grid core -layer [$top getName] -width 0.288 -pitch 10.8 -spacing 5.112 -offset 2.7
+add_pdn_connect -grid core -layers [list $rail $rail_above]
+add_pdn_connect -grid core -layers [list $rail_above [$straps getName]]
+add_pdn_connect -grid core -layers [list [$straps getName] [$top getName]]
+pdngen

@@ -1,0 +1,33 @@
+# DESIGN
+set design hash_tile
+set root [file normalize [file dirname [info script]]/../..]
+set flow $root/flow/$design
+set build $root/build/$design
+set reports $build/reports
+set views $build/views
+file mkdir $reports $views
+
+foreach library {kit stage scan pins} {
+  source $root/flow/lib/$library.tcl
+}
+
+# CORNERS
+set func_sdc $root/constraints/$design.func.sdc
+set setup_corners {SS}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set start_utilization 0.62                ;# scan netlist's cells over the core
+set aspect_ratio 1.3                      ;# core width over height
+set core_margin 0.54                      ;# um, two rows, room for pins and row ends
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25                       ;# um, under the kit's 30
+
+# LAYERS
+set signal_top_layer M6
+set pin_layer M5                          ;# vertical, for pins on the north and south edges
+
+# PLACEMENT
+set place_density 0.70
+set scan_chains 4
+set scan_enable scan_en

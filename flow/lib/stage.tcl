@@ -1,0 +1,65 @@
+# STAGES
+
+# open_netlist NETLIST TOP SDC CORNERS ?LEFS? ?LIBS?: kit and extra LEF, Liberty of each corner, the netlist linked, constraints and wire values
+proc open_netlist {netlist top sdc corners {lefs {}} {libs {}}} {
+  kit_read_lef $lefs
+  kit_read_liberty $corners $libs
+  read_verilog $netlist
+  link_design $top
+  read_sdc $sdc
+  kit_set_rc
+  kit_dont_use
+}
+
+# open_stage DATABASE SDC CORNERS ?LIBS?: a saved stage with Liberty of each corner, constraints and wire values
+proc open_stage {database sdc corners {libs {}}} {
+  kit_read_liberty $corners $libs
+  read_db $database
+  read_sdc $sdc
+  kit_set_rc
+  kit_dont_use
+}
+
+# save_stage DIR NAME: NAME.odb and NAME.def in DIR
+proc save_stage {dir name} {
+  write_db $dir/$name.odb
+  write_def $dir/$name.def
+}
+
+# report_stage DIR NAME: timing at the loaded corners, area, utilization and cell counts in DIR/NAME_*.rpt
+proc report_stage {dir name} {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $dir/${name}_paths.rpt
+  report_cell_usage -verbose > $dir/${name}_cells.rpt
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set cells 0
+  set area 0.0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+      incr flops
+    }
+  }
+
+  set summary [open $dir/${name}_summary.rpt w]
+  puts $summary "stage        $name"
+  puts $summary [format "die_um       %.3f x %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  puts $summary [format "core_um      %.3f x %.3f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+  puts $summary "cells        $cells"
+  puts $summary "flops        $flops"
+  puts $summary [format "area_um2     %.1f" $area]
+  puts $summary [format "utilization  %.1f%%" [expr {100.0 * $area / $core_area}]]
+  puts $summary [format "wns_ps       %.1f" [worst_slack -max]]
+  puts $summary [format "tns_ps       %.1f" [total_negative_slack -max]]
+  close $summary
+  set summary [open $dir/${name}_summary.rpt]
+  puts [read $summary]
+  close $summary
+}
