@@ -6,6 +6,7 @@ module tile_crc_lane #(
   input  logic                            scan_en,
   input  logic                            enable,        // a lane cycle
   input  logic                            seed_select,   // first lane cycle of a key
+  input  logic                            clear,         // last lane cycle of a key on a disabled lane
   input  logic [31:0]                     seed,
   input  logic [hash_pkg::HALF_W-1:0]     data,
   output logic [31:0]                     crc
@@ -56,7 +57,7 @@ module tile_crc_lane #(
   );
 
   always_ff @(posedge gated_clk) begin
-    crc <= next;
+    crc <= clear ? 32'd0 : next;
   end
 
 endmodule

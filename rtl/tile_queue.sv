@@ -33,14 +33,16 @@ module tile_queue #(
       count <= count + 2'(push) - 2'(pop);
       write_select <= push ? {write_select[DEPTH-2:0], write_select[DEPTH-1]} : write_select;
       read_select <= pop ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
-      assert (!(push && full && !pop));
-      assert (!(pop && !head_valid));
+      // Written to pass on unknowns, which the edges before the first reset carry.
+      assert ((push && full && !pop) !== 1'b1);
+      assert ((pop && !head_valid) !== 1'b1);
     end
   end
 
   // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : entry
-    logic gated_clk;
+    logic             gated_clk;
+    logic [WIDTH-1:0] data;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -50,8 +52,10 @@ module tile_queue #(
     );
 
     always_ff @(posedge gated_clk) begin
-      entries[i] <= write_data;
+      data <= write_data;
     end
+
+    assign entries[i] = data;
   end
 
   // HEAD
