@@ -232,35 +232,52 @@ if {$plain_flops > 0} {
   fail "$plain_flops flops were not swapped to scan flops"
 }
 
+# Scan inputs and scan output ports reached from a net through buffers and inverters.
+proc scan_sinks {net depth} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend sinks [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master_name]} {
+      lappend sinks [list flop $inst]
+    } elseif {$depth > 0 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master_name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[scan_sinks [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
 # Follows one chain from a scan input port and returns its length, or -1 if it breaks.
 proc chain_length {block port_name} {
   set net [[$block findBTerm $port_name] getNet]
   set length 0
   set seen {}
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} {
-          return -1
-        }
-        dict set seen [$inst getName] 1
-        incr length
-        set next [[$inst findITerm QN] getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-          return $length
-        }
-      }
+  while {1} {
+    set sinks [scan_sinks $net 12]
+    if {[llength $sinks] != 1} {
+      puts "chain from $port_name breaks after $length flops at net [$net getName]: [llength $sinks] scan sinks"
       return -1
     }
-    set net $next
+    lassign [lindex $sinks 0] kind target
+    if {$kind eq "port"} {
+      return $length
+    }
+    if {[dict exists $seen [$target getName]]} {
+      return -1
+    }
+    dict set seen [$target getName] 1
+    incr length
+    set net [[$target findITerm QN] getNet]
   }
-  return -1
 }
 
 if {$stage eq "place"} {
