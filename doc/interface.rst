@@ -358,10 +358,16 @@ filled, and has a 16-bit tag and an age.
   same tag returns the result and frees c (free from cycle 16); waiting with
   the same tag is a miss with context c; anything else is a miss with no
   context. A result written in cycle 15 itself is not yet seen.
-- Ages: a tick occurs every P cycles, P being the configured age period. At
-  each tick, the age of every waiting or filled context goes up by one; a
-  context whose age was 6 becomes free instead. A context taken in the cycle
-  of a tick starts at age 0.
+- Ages: a tick occurs every P cycles, P being the configured age period,
+  in cycles P, 2P and so on, counted from cycle 0, the first cycle with
+  ``sN_req_ready`` high after a reset. At each tick, the age of every waiting
+  or filled context goes up by one; a context whose age was 6 becomes free
+  instead. A context taken in the cycle of a tick starts at age 0. A write of
+  the age period takes effect from cycle 3 after its CONFIG beat's issue
+  cycle; the count in progress then ends as soon as it has reached the new
+  P - 1 or more.
+- A second pass that finds its context filled with the same tag but with the
+  key-length error flag gets a miss with no context, and frees the context.
 
 A broken two-beat key that was granted late keeps its context until it ages
 out, because the stage is never told its index.
@@ -371,7 +377,8 @@ Configuration
 
 CONFIG beats on stage 0 write one register each. The address is
 ``key[15:0]`` and the data ``key[63:32]``. Addresses not in the table are
-ignored. A lookup issued after the CONFIG beat's issue cycle uses the new
+ignored: a profile write needs ``key[15:8]`` equal to 0 and a field of 0 to
+5, 8 or 9. A lookup issued after the CONFIG beat's issue cycle uses the new
 profile; a lookup issued in that cycle or before uses the old one. A
 lookup uses the profile as it was when it was issued, even if it starts
 later.
