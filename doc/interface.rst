@@ -144,7 +144,9 @@ Irregular sequences are handled as follows:
 - A LOOKUP beat with ``sN_req_last`` low that is not followed by an accepted
   CONTINUE beat in the next cycle is a broken key. Its response is a miss
   with no context. A beat of another kind in that cycle starts its own request
-  as usual.
+  as usual. When the broken key was granted an engine, that engine still gets
+  a second beat in the next cycle (with undefined key bits), so its schedule
+  holds; the result is parked or written to its context as usual.
 - A CONFIG beat on stages 1 to 3 writes nothing and is answered with a miss
   and no context.
 
@@ -167,7 +169,8 @@ arrival mask, sets the configuration registers to their reset values, and
 clears the profile table's lane enables and key-length bits in every tile.
 Seeds and group sizes are kept. SRAM contents are not cleared, and no word is
 returned before it is written again. The port priority rotation starts again
-(see Choice).
+(see Choice). A reset also drops every result in the tiles and on the return
+path, so no result computed before the reset reaches a bank.
 
 The complex has one clock and one reset, so there is no reset of a part of
 the complex alone.
@@ -368,6 +371,11 @@ filled, and has a 16-bit tag and an age.
   P - 1 or more.
 - A second pass that finds its context filled with the same tag but with the
   key-length error flag gets a miss with no context, and frees the context.
+- A context is freed by aging no earlier than 6P + 1 cycles after it is
+  taken, 49 cycles with the smallest period, while its result is written by
+  the reservation cycle plus 32. The floor of 8 on P keeps every late result
+  ahead of its context's age-out.
+- A stage never has two packets in flight with the same tag.
 
 A broken two-beat key that was granted late keeps its context until it ages
 out, because the stage is never told its index.
@@ -408,9 +416,10 @@ later.
      - 1024
 
 A lookup whose beat count differs from its profile's key length (bit 8 of the
-control register) is answered with a miss and no context; when it was granted
-late, its context is filled with the error flag, and the second pass is
-answered with a miss and no context.
+control register) is answered with a miss and no context when its result meets
+its slot. When it was granted late, it is answered as a late lookup (a miss
+with its context), its context is filled with the error flag, and its second
+pass gets a miss with no context and frees the context.
 
 Where requests meet
 -------------------
