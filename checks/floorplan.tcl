@@ -118,6 +118,18 @@ if {$level eq "hash_complex"} {
 }
 pass "port sides and layers checked"
 
+# ROUTING LAYERS OF THE FLOW
+set setup [open flow/$level/setup.tcl]
+set settings [read $setup]
+close $setup
+if {![regexp -line {^set signal_top_layer (M[0-9])} $settings -> flow_layer]} {
+  fail "flow/$level/setup.tcl sets no signal_top_layer"
+} elseif {[layer_number $flow_layer] != $top_layer} {
+  fail "the flow routes signals up to $flow_layer, not M$top_layer"
+} else {
+  pass "signal routing up to $flow_layer"
+}
+
 # OUTLINE
 if {$level eq "hash_complex"} {
   set aspect [expr {$die_width / $die_height}]
@@ -205,7 +217,7 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
 foreach box [concat $macro_boxes [dict values $tile_boxes]] {
-  set free_area [expr {$free_area - [um [$box dx]] * [um [$box dy]]}]
+  set free_area [expr {$free_area - [um [$box getDX]] * [um [$box getDY]]}]
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 puts "utilization [format %.1f $utilization]% of the free core area"
@@ -254,6 +266,22 @@ proc scan_sinks {net depth} {
     }
   }
   return $sinks
+}
+
+# Nets reached from a net through buffers and inverters.
+proc buffered_nets {net depth} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$depth > 0 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet] {*}[buffered_nets [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $nets
 }
 
 # Follows one chain from a scan input port and returns its length, or -1 if it breaks.
@@ -308,17 +336,16 @@ if {$stage eq "place"} {
     for {set tile 0} {$tile < 8} {incr tile} {
       for {set chain 0} {$chain < 4} {incr chain} {
         set port_bit [expr {4 * $tile + $chain}]
-        foreach {port pin} [list scan_in\[$port_bit\] scan_in\[$chain\] scan_out\[$port_bit\] scan_out\[$chain\]] {
-          set net [[$block findBTerm $port] getNet]
-          set reached 0
-          foreach iterm [$net getITerms] {
-            if {[[$iterm getInst] getName] eq "u_tile_$tile" && [[$iterm getMTerm] getName] eq $pin} {
-              set reached 1
-            }
-          }
-          if {!$reached} {
-            fail "port $port does not reach u_tile_$tile/$pin"
-          }
+        set inst [$block findInst u_tile_$tile]
+        set into [[$inst findITerm "scan_in\[$chain\]"] getNet]
+        set from [[$block findBTerm "scan_in\[$port_bit\]"] getNet]
+        if {$into ne $from && [lsearch -exact [buffered_nets $from 12] $into] < 0} {
+          fail "port scan_in\[$port_bit\] does not reach u_tile_$tile/scan_in\[$chain\]"
+        }
+        set out [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        set to [[$block findBTerm "scan_out\[$port_bit\]"] getNet]
+        if {$out ne $to && [lsearch -exact [buffered_nets $out 12] $to] < 0} {
+          fail "u_tile_$tile/scan_out\[$chain\] does not reach port scan_out\[$port_bit\]"
         }
       }
     }

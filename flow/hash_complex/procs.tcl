@@ -1,0 +1,210 @@
+# BLOCKS
+
+# place_block INSTANCE X Y ORIENT: a tile or SRAM fixed at X Y um
+proc place_block {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# blocks_of MASTER: instances of the master, by name
+proc blocks_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+# snap VALUE GRID: VALUE um rounded down to a multiple of GRID um
+proc snap {value grid} {
+  set step [ord::microns_to_dbu $grid]
+  return [ord::dbu_to_microns [expr {([ord::microns_to_dbu $value] / $step) * $step}]]
+}
+
+# guide_cells NAME X0 Y0 X1 Y1 PATTERN: the cells whose names match PATTERN, and the logic that
+# feeds them alone, kept in the box (um); returns the count and area of the cells
+proc guide_cells {name x0 y0 x1 y1 pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+
+  # Synthesis names only the registers, so the unnamed gates whose every load is already a
+  # member are taken in too, cone by cone back from the registers' inputs.
+  set frontier [dict values $members]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $members [$source getName]] || [$master isBlock] || [$source getGroup] ne "NULL"
+            || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+          continue
+        }
+        set owned 1
+        foreach output [$source getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          set load_net [$output getNet]
+          if {[llength [$load_net getBTerms]] > 0} {
+            set owned 0
+          }
+          foreach load [$load_net getITerms] {
+            if {$load ne $output && ![dict exists $members [[$load getInst] getName]]} {
+              set owned 0
+            }
+          }
+        }
+        if {$owned} {
+          dict set members [$source getName] $source
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set area 0.0
+  dict for {inst_name inst} $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return [list [dict size $members] [format %.1f $area]]
+}
+
+# PINS
+
+# south_pin PORT X USED: the port on the free south-edge track nearest X um that USED (a dict of tracks) lacks
+proc south_pin {port x used} {
+  upvar $used taken
+  set target [ord::microns_to_dbu $x]
+  set best {}
+  foreach track [free_tracks $::pin_layer] {
+    if {[dict exists $taken $track]} {
+      continue
+    }
+    if {$best eq "" || abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  # Neighbouring tracks stay free, so that pins keep two tracks apart.
+  foreach step {-1 0 1} {
+    dict set taken [expr {$best + $step * [ord::microns_to_dbu 0.048]}] 1
+  }
+  edge_pin south $::pin_layer $port $best
+}
+
+# SCAN
+
+# top_scan_stitch FIRST CHAINS: the top's own scan flops cut by x into CHAINS chains of equal
+# length, chain k from scan_in[FIRST+k] to scan_out[FIRST+k]
+proc top_scan_stitch {first chains} {
+  set placed {}
+  foreach flop [scan_flops] {
+    lappend placed [list $flop [[$flop getBBox] xCenter]]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set total [llength $placed]
+  set lengths {}
+
+  for {set k 0} {$k < $chains} {incr k} {
+    set port [expr {$first + $k}]
+    set begin [expr {$k * $total / $chains}]
+    set end [expr {($k + 1) * $total / $chains - 1}]
+    set chain [scan_order [lmap item [lrange $placed $begin $end] {lindex $item 0}]]
+
+    set previous [scan_port_net "scan_in\[$port\]"]
+    foreach flop $chain {
+      set input [$flop findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [scan_output_net $flop]
+    }
+
+    scan_release_output "scan_out\[$port\]"
+    [[ord::get_db_block] findBTerm "scan_out\[$port\]"] connect $previous
+    lappend lengths [llength $chain]
+  }
+  return $lengths
+}
+
+# REPORTS
+
+# report_top DIR NAME: the top's own cells, area and utilization beside the blocks, and timing, in DIR/NAME_summary.rpt
+proc report_top {dir name} {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $dir/${name}_paths.rpt
+  report_cell_usage -verbose > $dir/${name}_cells.rpt
+
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set free_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set cells 0
+  set area 0.0
+  set flops 0
+  set taps 0
+  set blocks {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      dict incr blocks [$master getName]
+      set free_area [expr {$free_area - $size}]
+      continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+      incr taps
+      continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+      incr flops
+    }
+  }
+
+  set summary [open $dir/${name}_summary.rpt w]
+  puts $summary "stage        $name"
+  puts $summary [format "die_um       %.3f x %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  puts $summary [format "core_um      %.3f x %.3f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+  dict for {master count} $blocks {
+    puts $summary [format "blocks       %d %s" $count $master]
+  }
+  puts $summary "cells        $cells"
+  puts $summary "flops        $flops"
+  puts $summary "taps         $taps"
+  puts $summary [format "area_um2     %.1f" $area]
+  puts $summary [format "free_um2     %.1f" $free_area]
+  puts $summary [format "utilization  %.1f%% of the core beside the blocks" [expr {100.0 * $area / $free_area}]]
+  puts $summary [format "wns_ps       %.1f" [worst_slack -max]]
+  puts $summary [format "tns_ps       %.1f" [total_negative_slack -max]]
+  close $summary
+  set summary [open $dir/${name}_summary.rpt]
+  puts [read $summary]
+  close $summary
+}
