@@ -1,0 +1,82 @@
+# TOP STAGES
+# Each stage reruns when the content of its inputs changes: a stamp file holds their SHA-256
+# sums and is rewritten only when these differ, so make's dates follow content.
+
+TOP := hash_complex
+TOP_BUILD := build/$(TOP)
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_SYNTH_THREADS ?= 4
+TOP_PNR_THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+TOP_RTL := rtl/hash_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/sram_*.sv)) \
+  $(filter-out rtl/hash_pkg.sv rtl/$(TOP).sv,$(sort $(wildcard rtl/hash_*.sv))) rtl/$(TOP).sv
+TOP_FUNC_SDC := constraints/$(TOP).func.sdc
+TOP_FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+TOP_SETUP := flow/$(TOP)/setup.tcl flow/$(TOP)/procs.tcl $(TOP_FLOW_LIB) $(TOP_FUNC_SDC)
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_SRAMS := fakeregfile_64x64 fakeregfile_128x64
+TOP_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lib/NLDM/$(sram).lib)
+TOP_SRAM_LEFS := $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lef/$(sram).lef)
+TOP_TILE_VIEWS := build/hash_tile/views/hash_tile.lef build/hash_tile/views/hash_tile_SS.lib \
+  build/hash_tile/views/hash_tile_FF.lib
+
+.PHONY: top-synth top-floorplan top-place top-groute top-stamps
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_REPORTS)/placed.png
+top-groute: $(TOP_REPORTS)/4_groute_overflow.rpt
+
+# top_stamp: the recipe of a stamp file, whose prerequisites are the inputs it sums
+define top_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out top-stamps,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+# The tiles stay black boxes here, so the top synthesizes while the tile is laid out.
+$(TOP_BUILD)/1_synth.sha: tools/synth.tcl $(TOP_RTL) $(TOP_FUNC_SDC) flow/lib/kit.tcl $(TOP_SRAM_LIBS) top-stamps
+	$(top_stamp)
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sha
+	@mkdir -p $(TOP_REPORTS)
+	rm -rf $(TOP_BUILD)/synth_stages
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_OUT=$@ \
+	SYNTH_BLACKBOXES=hash_tile SYNTH_LIBS="$(TOP_SRAM_LIBS)" SYNTH_LEFS="$(TOP_SRAM_LEFS)" \
+	SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_THREADS=$(TOP_SYNTH_THREADS) \
+	$(GATESYN) tools/synth.tcl > $(TOP_REPORTS)/1_synth.log 2>&1
+
+# FLOORPLAN, SCAN SWAP AND POWER GRID
+$(TOP_BUILD)/2_floorplan.sha: $(TOP_BUILD)/1_synth.v flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl \
+  $(TOP_SETUP) $(TOP_TILE_VIEWS) top-stamps
+	$(top_stamp)
+
+$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.def &: $(TOP_BUILD)/2_floorplan.sha
+	$(LAYPNR) -threads $(TOP_PNR_THREADS) -no_splash -exit -log $(TOP_REPORTS)/2_floorplan.log flow/$(TOP)/floorplan.tcl
+
+# PLACEMENT, SCAN STITCHING AND TIMING REPAIR
+$(TOP_BUILD)/3_place.sha: $(TOP_BUILD)/2_floorplan.odb flow/$(TOP)/place.tcl $(TOP_SETUP) $(TOP_TILE_VIEWS) top-stamps
+	$(top_stamp)
+
+$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_place.sha
+	$(LAYPNR) -threads $(TOP_PNR_THREADS) -no_splash -exit -log $(TOP_REPORTS)/3_place.log flow/$(TOP)/place.tcl
+
+$(TOP_REPORTS)/placed.png: $(TOP_BUILD)/3_place.def flow/$(TOP)/picture.tcl flow/lib/kit.tcl $(TOP_TILE_VIEWS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=$(abspath $@) \
+	$(OPENROAD) -no_init -no_splash -threads $(TOP_PNR_THREADS) -gui flow/$(TOP)/picture.tcl > $(TOP_REPORTS)/placed_picture.log 2>&1
+	test -s $@
+
+# GLOBAL ROUTE OF THE PLACED TOP
+# The router prints its overflow by layer only in the log, so that table is cut out of it.
+$(TOP_BUILD)/4_groute.sha: $(TOP_BUILD)/3_place.odb flow/$(TOP)/groute.tcl $(TOP_SETUP) $(TOP_TILE_VIEWS) top-stamps
+	$(top_stamp)
+
+$(TOP_REPORTS)/4_groute_overflow.rpt: $(TOP_BUILD)/4_groute.sha
+	$(LAYPNR) -threads $(TOP_PNR_THREADS) -no_splash -exit -log $(TOP_REPORTS)/4_groute.log flow/$(TOP)/groute.tcl
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_REPORTS)/4_groute.log > $@
+	test -s $@
