@@ -1,0 +1,37 @@
+include = ["signoff/hash_complex.limits.toml", "signoff/hash_complex.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/hash_complex/1_synth.v"
+def = "build/hash_complex/6_final.def"
+gds = "build/hash_complex/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hash_complex.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hash_complex.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "hash_tile"
+lef = "build/hash_tile/views/hash_tile.lef"
+gds = "build/hash_tile/6_final.gds"
+lib = { slow = "build/hash_tile/views/hash_tile_SS.lib", fast = "build/hash_tile/views/hash_tile_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped to scan flops after the floorplan and stitched after global placement"
