@@ -22,7 +22,7 @@ TILE_SETUP := flow/$(TILE)/setup.tcl $(TILE_FLOW_LIB) $(TILE_FUNC_SDC)
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-place: $(TILE_BUILD)/3_place.odb $(TILE_REPORTS)/placed.png
-tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib $(TILE_VIEWS)/$(TILE)_FF.lib
+tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib $(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib
 
 # tile_stamp: the recipe of a stamp file, whose prerequisites are the inputs it sums
 define tile_stamp
@@ -70,3 +70,6 @@ $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib &: $(TILE_BUILD)/abstract
 
 $(TILE_VIEWS)/$(TILE)_FF.lib: $(TILE_BUILD)/abstract.sha
 	VIEW_CORNER=FF $(LAYPNR) -threads $(TILE_THREADS) -no_splash -exit -log $(TILE_REPORTS)/abstract_FF.log flow/$(TILE)/abstract.tcl
+
+$(TILE_VIEWS)/$(TILE)_TT.lib: $(TILE_BUILD)/abstract.sha
+	VIEW_CORNER=TT $(LAYPNR) -threads $(TILE_THREADS) -no_splash -exit -log $(TILE_REPORTS)/abstract_TT.log flow/$(TILE)/abstract.tcl
