@@ -27,7 +27,7 @@ model = ["models/fakeregfile_128x64.v"]
 name = "hash_tile"
 lef = "build/hash_tile/views/hash_tile.lef"
 gds = "build/hash_tile/6_final.gds"
-lib = { slow = "build/hash_tile/views/hash_tile_SS.lib", fast = "build/hash_tile/views/hash_tile_FF.lib" }
+lib = { slow = "build/hash_tile/views/hash_tile_SS.lib", typical = "build/hash_tile/views/hash_tile_TT.lib", fast = "build/hash_tile/views/hash_tile_FF.lib" }
 
 # SCAN
 [[inserted]]
