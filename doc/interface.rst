@@ -17,8 +17,8 @@ Conventions
 - A beat is *accepted* in cycle t when ``sN_req_valid`` and ``sN_req_ready``
   are both high in cycle t. The cycle in which a request's first beat is
   accepted is its *issue cycle*; its *slot* is the issue cycle plus 17.
-- ``LANES`` is the number of hash lanes per tile (6 in this design, 2 to 6
-  supported). ``W = 32 * (LANES - 1)`` is the result width (160 bits).
+- ``LANES`` is the number of hash lanes per tile (5 in this design, 2 to 6
+  supported). ``W = 32 * (LANES - 1)`` is the result width (128 bits).
 - Cycles are counted from the issue cycle of the request under discussion
   (cycle 0) unless stated otherwise.
 
@@ -250,7 +250,7 @@ first beat first, down to bit 0, then bit 383 of the second beat down to bit
 
    * - Lane
      - Polynomial
-     - Use with LANES = 6
+     - Use with LANES = 5
    * - 0
      - 0x04C11DB7
      - way 0
@@ -262,17 +262,16 @@ first beat first, down to bit 0, then bit 383 of the second beat down to bit
      - way 2
    * - 3
      - 0x814141AB
-     - way 3
+     - ECMP
    * - 4
      - 0x32583499
-     - ECMP
+     - LAG
    * - 5
      - 0x000000AF
-     - LAG
+     - not built (a way with LANES = 6)
 
-With fewer lanes, lanes 0 to LANES-3 are the ways, lane LANES-2 is the ECMP
-lane and lane LANES-1 the LAG lane, and each keeps the polynomial of its
-number.
+In general lanes 0 to LANES-3 are the ways, lane LANES-2 is the ECMP lane and
+lane LANES-1 the LAG lane, and each keeps the polynomial of its number.
 
 The result is ``{lag_index[15:0], ecmp_index[15:0], way[LANES-3], ...,
 way[0]}``, with ``way[0]`` in bits 31:0. ``ecmp_index`` is the ECMP lane's

@@ -2,7 +2,7 @@
 package hash_pkg;
 
   // SIZES
-  localparam int LANES = 6;                 // hash lanes per tile
+  localparam int LANES = 5;                 // hash lanes per tile
   localparam int KEY_W = 384;               // one key beat
   localparam int HALF_W = 192;              // lane input per cycle
   localparam int TAG_W = 16;
