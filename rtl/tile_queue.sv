@@ -24,6 +24,13 @@ module tile_queue #(
   assign head_valid = count != 2'd0;
 
   // POINTERS AND COUNT
+  // The checks below hold from a reset until the next scan shift.
+  logic checked;
+
+  always_ff @(posedge clk) begin
+    checked <= (checked | reset) & !scan_en;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 2'd0;
@@ -34,8 +41,8 @@ module tile_queue #(
       write_select <= push ? {write_select[DEPTH-2:0], write_select[DEPTH-1]} : write_select;
       read_select <= pop ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
       // Written to pass on unknowns, which the edges before the first reset carry.
-      assert ((push && full && !pop) !== 1'b1);
-      assert ((pop && !head_valid) !== 1'b1);
+      assert ((checked && push && full && !pop) !== 1'b1);
+      assert ((checked && pop && !head_valid) !== 1'b1);
     end
   end
 
