@@ -1,0 +1,2 @@
+tb/hash_ref_pkg.sv
+tb/hash_tb.sv
