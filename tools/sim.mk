@@ -1,0 +1,65 @@
+# SETTINGS
+BUILD ?= build
+BENCH_BUILD := $(BUILD)/bench
+BENCH_THREADS ?= 8
+BENCH_SECONDS ?= 40
+BENCH_PERIOD_NS := 0.952
+VERILATOR ?= verilator
+POPPY ?= poppy
+
+BENCH_RTL := rtl/hash_pkg.sv $(filter-out rtl/hash_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := models/icg_asap7.v models/fakeregfile_64x64.v models/fakeregfile_128x64.v
+BENCH_TB := $(shell cat tb/bench.f)
+BENCH_BIN := $(BENCH_BUILD)/obj/Vhash_tb
+
+# One entry a run, with commas for the spaces between plusargs. The design's
+# bench entry lists the same runs.
+BENCH_RUNS := test=workload test=two_beat test=two_beat,seed=2 test=mixed test=mixed,seed=3 test=recirc \
+  test=recirc,seed=4 test=config test=config,seed=5 test=reset test=reset,seed=6 test=review
+
+XCHECK_ARGS ?=
+
+.PHONY: bench bench-build xcheck
+
+# BENCH IN VERILATOR
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/bench.f tools/sim.mk
+	@mkdir -p $(BENCH_BUILD)
+	@echo "verilator: building the bench"
+	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(BENCH_BUILD)/obj -o Vhash_tb \
+	  $(BENCH_MODELS) $(BENCH_RTL) -f tb/bench.f > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { grep -E '%Error' $(BENCH_BUILD)/build.log | head -n 20; exit 1; }
+
+# Verilator closes every run with notices that start with "- ", so the last
+# line before them must be BENCH PASS.
+bench: $(BENCH_BIN)
+	@status=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/$$run.log; \
+	  $(BENCH_BIN) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run (see $$log)"; status=1; \
+	  fi; \
+	done; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	echo "bench: all runs in $$seconds s"; \
+	if awk -v seconds=$$seconds 'BEGIN { exit !(seconds > $(BENCH_SECONDS)) }'; then \
+	  echo "bench: over $(BENCH_SECONDS) s"; status=1; \
+	fi; \
+	exit $$status
+
+# FOUR-STATE RESET CHECK IN POPPY
+# XCHECK_ARGS=+reset_cycles=N shortens the reset, and 0 leaves it out.
+xcheck: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+	@mkdir -p $(BENCH_BUILD)/poppy
+	@$(POPPY) sim --top hash_tb --threads 1 --build-threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/poppy \
+	  --timescale 1ns/1ps $(BENCH_MODELS) $(BENCH_RTL) -f tb/bench.f +test=xcheck $(XCHECK_ARGS) \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/xcheck.log 2>&1; status=$$?; \
+	last=$$(grep -v '^- ' $(BENCH_BUILD)/xcheck.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS xcheck"; \
+	else grep -m 10 -e UNKNOWN -e MISMATCH -e Error $(BENCH_BUILD)/xcheck.log; echo "FAIL xcheck (see $(BENCH_BUILD)/xcheck.log)"; exit 1; fi
