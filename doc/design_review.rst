@@ -9,8 +9,9 @@ relaxed to close any of them.
 Tests are testbench runs named by their plusarg. The assertions are the RTL's
 own (one arrival per stage per cycle, arrival in exactly the predicted cycle,
 no queue overflow). The pipeline model of the reservation and the message
-model of the contexts run under ``make model``. Status is updated as the
-tests and runs land.
+model of the contexts run under ``make model``. Status is as of the runs
+named in the run table, and bench results are from all twelve runs passing on
+the commit that adds the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ tests and runs land.
        section Reservation).
      - ``+test=mixed``, ``+test=two_beat``, ``+test=review``, one-arrival
        assertion, pipeline model
-     - open
+     - passes (bench, assertions, model)
    * - R2
      - Returns still in flight were counted in the prediction, which put every
        lookup at full one-beat load two cycles later than it arrived. The key's
@@ -45,7 +46,7 @@ tests and runs land.
        prediction is exact.
      - ``+test=workload``, ``+test=two_beat``, predicted-arrival assertion,
        pipeline model
-     - open
+     - passes (bench, assertion, model)
    * - R3
      - A two-beat key was admitted like one beat but took two queue entries.
        Four two-beat keys granted to one engine two cycles apart leave four
@@ -56,7 +57,7 @@ tests and runs land.
        cycle after a two-beat grant, and the queue-room rule of S1 bounds the
        queue.
      - ``+test=two_beat``, queue-overflow assertion, pipeline model
-     - open
+     - passes (bench, assertion, model)
    * - R4
      - A lookup that found no engine was answered in its nominal slot. Lookup A
        holds slot 17 from cycle 0, B is refused in cycle 2 and is also placed
@@ -66,7 +67,7 @@ tests and runs land.
        never collide.
      - ``+test=two_beat``, ``+test=review``, the testbench's check of one
        response per request
-     - open
+     - passes (bench)
    * - R5
      - Contexts were named by index alone. P misses with context 5, the
        complex is reset, Q misses later and fills context 5, and P's second
@@ -77,7 +78,7 @@ tests and runs land.
        is served only on a matching tag and otherwise gets a miss with no
        context, and contexts age out.
      - ``+test=recirc``, ``+test=reset``, ``+test=review``, message model
-     - open
+     - passes (bench, model)
    * - R6
      - After a scan load, calendar slot 9 holds valid with a stale tag while
        its clock gate stays closed through the minimum reset. On the first lap
@@ -86,7 +87,7 @@ tests and runs land.
      - Every register with a reset is ungated or behind a gate whose enable
        includes the reset.
      - ``+test=reset`` from a random start state
-     - open
+     - bench passes; four-state check in the status below
    * - R7
      - A configuration write in mid-traffic had no issue cycle dividing old
        from new profiles. A lookup issued before the write waited in a busy
@@ -97,7 +98,7 @@ tests and runs land.
        the queue entry, and configuration reaches every tile at the lookups'
        depth (interface specification, section Configuration).
      - ``+test=config``
-     - open
+     - passes (bench)
    * - R8
      - The 66 um band had to carry about 2,940 wires across its middle cut
        (four request buses of 396 and eight return buses of 169) against 1,430
@@ -107,7 +108,7 @@ tests and runs land.
        2,260 wires. The band is 110 um and the outline about 462 x 297 um
        (the plan, section Floorplan).
      - top congestion map after global route, floorplan check
-     - open
+     - open: 35,477 overflow at global route (run top-02)
    * - R9
      - The outline had no margin and tile 4 covered the southwest corner where
        the clock enters. The trunk had to cross 87 um of tile with no buffer
@@ -115,7 +116,7 @@ tests and runs land.
      - high
      - A south channel of 10 um with ``clk`` at its west end.
      - floorplan check of pin sides and channels
-     - open
+     - floorplan check passes; insertion and skew not run yet
    * - R10
      - In the reservation cycle, stage 3's request travelled about 142 um to
        the middle of the band and back. With 600 to 720 ps of grant logic that
@@ -124,7 +125,7 @@ tests and runs land.
      - The control bits go from the pins straight to the reservation unit in
        cycle 0, and only the keys wait in their sections.
      - placement timing of the reservation paths at SS
-     - open
+     - met at placement (+10.8 ps, run top-02); fails with routed estimates on the return path
    * - R11
      - Six macros turned to face north span 184.8 um against a section then
        about 94 um wide. Their M4 supply stripes would also run parallel to
@@ -133,7 +134,7 @@ tests and runs land.
      - The macros stay unturned, as three R0 and MY pairs facing 10 um
        channels, about 80 um a section.
      - floorplan check of macro orientation
-     - open
+     - floorplan check passes; grid check not run yet
    * - R12
      - About 6,600 scan flops and at least 10,800 XOR2 with the rest came to
        4,700 to 5,200 um2 of cells, 64 to 71% of a 7,300 um2 tile against the
@@ -142,7 +143,7 @@ tests and runs land.
      - The tile is about 104 x 80 um with the profile fields in the queue, and
        is resized from the first synthesis.
      - placed utilization of the tile
-     - open
+     - passes (62.0% at the floorplan, run top-02)
    * - S1
      - The admission rule "an engine with more than three beats granted and
        not started cannot be chosen" still admits a late two-beat key to an
@@ -152,7 +153,7 @@ tests and runs land.
      - The queue-room rule (interface specification, section Reservation).
      - ``+test=two_beat``, ``+test=review``, queue-overflow assertion,
        pipeline model
-     - open
+     - passes (model counterexample of the old rule, bench review case)
    * - S2
      - A two-beat key whose first beat is refused in the last cycle of a reset
        has its second beat accepted in the first ready cycle. Marked only by
@@ -163,7 +164,7 @@ tests and runs land.
        of a two-beat key in the cycle before is discarded (interface
        specification, section Request kinds).
      - ``+test=reset``, ``+test=review``
-     - open
+     - passes (bench review case)
    * - S3
      - The cycle table left out the tile's input register stage. Counted
        properly, a two-beat key on an idle engine arrives in cycle 14 and
@@ -174,4 +175,4 @@ tests and runs land.
        tile's output register. A two-beat key then arrives in cycle 13 (the
        plan, section Pipeline).
      - ``+test=two_beat``, predicted-arrival assertion, pipeline model
-     - open
+     - passes (bench review case)

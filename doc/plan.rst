@@ -12,9 +12,9 @@ context.
 
 Eight identical engine tiles (``hash_tile``) do the hashing. A tile runs
 ``LANES`` CRC-32 lanes over 192-bit half beats, and an engine takes a new
-one-beat key every two cycles. With six lanes, four lanes hash the ways of a
-cuckoo table, and the ECMP and LAG lanes feed a modulo select that gives 16-bit
-member indexes. Eight engines at one key per two cycles match four ports at
+one-beat key every two cycles. With five lanes, three lanes hash the ways of
+a cuckoo table, and the ECMP and LAG lanes feed a modulo select that gives
+16-bit member indexes. Eight engines at one key per two cycles match four ports at
 one key per cycle. The complex therefore sustains four lookups a cycle, 4.2 G
 lookups/s at 1.05 GHz. The rate does not depend on ``LANES``, because the
 lanes of an engine work side by side.
@@ -83,10 +83,11 @@ loop, so that instance names stay plain in the flow and in reports.
 That gives about 296,000 cells in all. SRAMs and clock gates sit behind the
 wrappers ``sram_64x64_1r1w``, ``sram_128x64_1r1w`` and ``clock_gate``.
 
-``LANES`` is 6. The design supports 2 to 6. A bank word of 192 bits holds the
-result of 32 x (``LANES`` - 1) bits and an error bit, which is 161 bits at
-six lanes and 193 bits at seven. A fourth macro per bank is not in the macro
-count. The first synthesis may still set ``LANES`` lower within that range.
+``LANES`` is 5, set after the first synthesis (see First synthesis). The
+design supports 2 to 6. A bank word of 192 bits holds the result of 32 x
+(``LANES`` - 1) bits and an error bit, which is 129 bits at five lanes, 161 at
+six and 193 at seven. A fourth macro per bank is not in the macro count. The
+sizes below were derived for six lanes and are upper bounds at five.
 
 Pipeline
 --------
@@ -210,7 +211,7 @@ Each stage owns one parked-result bank and one recirculation-context bank.
      - three ``fakeregfile_128x64`` (128x64, 1R1W)
      - context index
 
-A word holds the 160-bit result and the key-length error bit. A parked word
+A word holds the 128-bit result and the key-length error bit. A parked word
 is written in cycle arrival + 1, at the latest in cycle 14, and read in cycle
 15. It is always written at least one cycle before it is read, and the macro
 never sees a read and a write of one word in one cycle.
@@ -571,42 +572,60 @@ differently over each.
 First synthesis
 ---------------
 
+The first tile RTL synthesized to 30,790 cells with six lanes but missed the
+clock by 160 ps at placement in its modulo select. The radix-16 modulo that
+met it brought the tile to 42,131 cells. A trial at each lane count (run
+record tile-02) gave 28,469, 31,386, 36,857, 39,646 and 42,131 cells for 2 to
+6 lanes. Three lanes would come nearest 32,000, but a bank word of 128 bits or
+less leaves one of the three macros per bank unused, and the macro count is
+fixed. Five lanes are the fewest that need all three macros, and the nearest
+such count to the planned size, so ``LANES`` is 5.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
-     - First synthesis
-   * - tile cells
+     - Measured at LANES = 5 (run top-02)
+   * - tile cells at synthesis
      - 32,000
-     - pending
+     - 39,646
    * - tile flops
      - 7,300
-     - pending
-   * - tile XOR2
-     - at least 10,800
-     - pending
-   * - tile cell area
+     - 7,513
+   * - tile XOR2 and XNOR2 cells
+     - at least 9,000 at five lanes
+     - 8,391 (the synthesis also folds XORs into complex gates)
+   * - tile cell area after scan swap
      - 5,100 um2
-     - pending
-   * - tile utilization at 104 x 80 um
-     - 62%
-     - pending
+     - 6,640 um2
+   * - tile outline at 62%
+     - 104 x 80 um
+     - 118.8 x 92.1 um
    * - top cells of its own
      - 40,000
-     - pending
+     - 78,814
    * - top flops
      - 22,000
-     - pending
+     - 23,342
+   * - die
+     - 462 x 297 um
+     - 521.0 x 331.0 um, band 125 um
    * - SLVT share
      - at most 25%
-     - pending
-   * - worst setup slack at SS, tile and top
+     - 0%
+   * - worst setup slack at SS after placement, tile and top
      - 0 or more
-     - pending
+     - +32.8 ps and +10.8 ps
    * - peak workload power, tile and top
      -
-     - pending
+     - not run
+
+The top is twice its planned size, mostly the 128 contexts per stage with
+their tags in flops (about 10,300 cells a calendar), the request crossbar
+(13,000) and the reservation unit (12,900). The outline grows with the tile;
+the band grew from 110 to 125 um because the SRAM row closes M4 over part of
+its height. These figures replace the estimates above where they differ.
 
 RTL freeze
 ----------
