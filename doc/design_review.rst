@@ -87,7 +87,7 @@ the commit that adds the testbench.
      - Every register with a reset is ungated or behind a gate whose enable
        includes the reset.
      - ``+test=reset`` from a random start state
-     - bench passes; four-state check in the status below
+     - passes (bench from scan noise, four-state reset check)
    * - R7
      - A configuration write in mid-traffic had no issue cycle dividing old
        from new profiles. A lookup issued before the write waited in a busy

@@ -13,7 +13,9 @@ SRAM macros hold parked results and recirculation contexts. The design is
 
 The placed top level (521.0 x 331.0 um): the band with its four stage
 sections and 24 SRAMs along the north edge, the reservation unit in the
-middle of the band, and the eight tiles below.
+middle of the band, and the eight tiles below. The picture is made by the
+top flow's picture step (`flow/hash_complex/picture.tcl`, run top-02) and
+scaled to 800 pixels wide.
 
 ## Targets and results
 
