@@ -34,7 +34,20 @@ check-floorplan: tile-place top-place
 	LEVEL=hash_complex STAGE=place DEF=$(BUILD)/hash_complex/3_place.def TILE_LEF=$(BUILD)/hash_tile/views/hash_tile.lef \
 	$(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl
 
-ci: function all early check-floorplan equiv
+# Each step runs even when one before it failed; the last line counts them.
+CI_STEPS := function all early check-floorplan equiv
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/hash_tile $(BUILD)/hash_complex $(BUILD)/bench $(BUILD)/signoff $(BUILD)/equiv
