@@ -428,7 +428,8 @@ package hash_ref_pkg;
                            logic [15:0] tag, logic [WIDTH-1:0] data, int engine, int delay, int arrival);
       int cycle;
       cycle = issue + SLOT_DELAY;
-      if (ring[stage][cycle % RING].cycle == cycle) fault($sformatf("two responses for stage %0d in slot %0d", stage, cycle));
+      if (ring[stage][cycle % RING].cycle == cycle)
+        fault($sformatf("two responses for stage %0d in slot %0d", stage, cycle));
       ring[stage][cycle % RING].cycle = cycle;
       ring[stage][cycle % RING].out = '0;
       ring[stage][cycle % RING].out.valid = 1'b1;
@@ -660,10 +661,12 @@ package hash_ref_pkg;
         take_engine(stage, best_engine, best_start, best_arrival, beats, taken, two_beat_now);
         if (best_delay > 0) count_delayed++;
         if (request.broken) begin
-          set_slot(stage, request.issue, OUT_BROKEN, 1'b1, 8'd0, request.tag, '0, best_engine, best_delay, best_arrival);
+          set_slot(stage, request.issue, OUT_BROKEN, 1'b1, 8'd0, request.tag, '0, best_engine, best_delay,
+                   best_arrival);
         end else if (error) begin
           count_key_error++;
-          set_slot(stage, request.issue, OUT_KEY_ERROR, 1'b1, 8'd0, request.tag, '0, best_engine, best_delay, best_arrival);
+          set_slot(stage, request.issue, OUT_KEY_ERROR, 1'b1, 8'd0, request.tag, '0, best_engine, best_delay,
+                   best_arrival);
         end else begin
           if (!data_known) fault($sformatf("stage %0d tag %h uses a profile field never written", stage, request.tag));
           count_hit++;
@@ -707,7 +710,8 @@ package hash_ref_pkg;
         fill.unknown = request.broken || (!error && !data_known);
         fills.push_back(fill);
         if (request.broken) begin
-          set_slot(stage, request.issue, OUT_BROKEN, 1'b1, 8'd0, request.tag, '0, best_engine, best_delay, best_arrival);
+          set_slot(stage, request.issue, OUT_BROKEN, 1'b1, 8'd0, request.tag, '0, best_engine, best_delay,
+                   best_arrival);
         end else begin
           set_slot(stage, request.issue, OUT_LATE, 1'b1, {1'b1, 7'(index)}, request.tag, '0, best_engine, best_delay,
                    best_arrival);
@@ -718,9 +722,10 @@ package hash_ref_pkg;
           record.arrival = best_arrival;
           late_grants.push_back(record);
         end
-        if (trace) $display("[model] %0d stage %0d tag %h engine %0d delay %0d arrival %0d late context %0d beats %0d%s%s", g,
-                            stage, request.tag, best_engine, best_delay, best_arrival, index, beats,
-                            error ? " key error" : "", request.broken ? " broken" : "");
+        if (trace)
+          $display("[model] %0d stage %0d tag %h engine %0d delay %0d arrival %0d late context %0d beats %0d%s%s", g,
+                   stage, request.tag, best_engine, best_delay, best_arrival, index, beats, error ? " key error" : "",
+                   request.broken ? " broken" : "");
       end
     endfunction
 

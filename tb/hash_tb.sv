@@ -350,6 +350,12 @@ module hash_tb;
       return value;
     endfunction
 
+    // The CONTINUE of the stage's last split key, sent now.
+    function beat_t continue_of(int stage);
+      continue_due[stage] = 0;
+      return continue_beat(continue_key[stage]);
+    endfunction
+
     function beat_t pass_beat(int index, logic [15:0] tag);
       beat_t value;
       value.valid = 1'b1;
@@ -529,6 +535,12 @@ module hash_tb;
       return reset_left == 0 && model.predict(0).ready && model.rst_previous === 1'b1;
     endfunction
 
+    function bit all_queues_filled();
+      foreach (model.queue_full_seen[engine])
+        if (model.queue_full_seen[engine] == 0) return 0;
+      return 1;
+    endfunction
+
     function int late_index_tag(int stage, int index);
       foreach (pass_queue[entry])
         if (pass_queue[entry].stage == stage && pass_queue[entry].index == index) return int'(pass_queue[entry].tag);
@@ -614,7 +626,7 @@ module hash_tb;
     bench.model.forget();
     scan_en = 1'b1;
     repeat (cycles) begin
-      scan_in = {bench.rng.next32(), bench.rng.next32()};
+      scan_in = 40'({bench.rng.next32(), bench.rng.next32()});
       for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.random_beat();
       step();
     end
@@ -661,7 +673,8 @@ module hash_tb;
     // Storms: a few one-beat keys put the ports out of step, the backlog
     // grows and the queues fill.
     bench.mix.two_beat = 85;
-    traffic(600);
+    traffic(400);
+    for (int guard = 0; guard < 1500 && !bench.all_queues_filled(); guard++) traffic(1);
     bench.mix.passes_on = 4'b1111;
     bench.mix.pass = 100;
     bench.mix.pass_delay = 30;
@@ -840,26 +853,26 @@ module hash_tb;
     int ready_cycle;
     bench.idle_beats();
     step();
-    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.lookup_beat(stage, 2, bench.pick_profile(2));
+    for (int stage = 0; stage < STAGES; stage++)
+      bench.drive[stage] = bench.lookup_beat(stage, 2, bench.pick_profile(2));
     step();
     bench.reset_left = 2;
     ready_cycle = bench.cycle + 4;
-    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_beat(bench.continue_key[stage]);
+    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_of(stage);
     step();
-    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.lookup_beat(stage, 2, bench.pick_profile(2));
+    for (int stage = 0; stage < STAGES; stage++)
+      bench.drive[stage] = bench.lookup_beat(stage, 2, bench.pick_profile(2));
     step();
-    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_beat(bench.continue_key[stage]);
+    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_of(stage);
     step();
     bench.queue_after_reset();
     bench.drive[0] = bench.lookup_beat(0, 2, 8);
     bench.drive[1] = bench.lookup_beat(1, 2, 9);
     step();
-    bench.drive[0] = bench.continue_beat(bench.continue_key[0]);
-    bench.drive[1] = bench.continue_beat(bench.continue_key[1]);
+    bench.drive[0] = bench.continue_of(0);
+    bench.drive[1] = bench.continue_of(1);
     bench.drive[2] = bench.lookup_beat(2, 1, 0);
     bench.drive[3] = bench.lookup_beat(3, 2, 10);
-    bench.continue_due[0] = 0;
-    bench.continue_due[1] = 0;
     bench.require(bench.cycle == ready_cycle, "access in the first cycle of ready");
     step();
   endtask
@@ -1054,8 +1067,7 @@ module hash_tb;
     for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.lookup_beat(stage, 2, 8 + stage);
     step();
     stray_before = bench.model.count_stray_continue;
-    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_beat(bench.continue_key[stage]);
-    bench.forget_continues();
+    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_of(stage);
     step();
     bench.require(bench.model.count_stray_continue == stray_before + STAGES, "CONTINUE after a reset discarded");
     bench.queue_after_reset();
