@@ -62,4 +62,7 @@ xcheck: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/xcheck.log 2>&1; status=$$?; \
 	last=$$(grep -v '^- ' $(BENCH_BUILD)/xcheck.log | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS xcheck"; \
-	else grep -m 10 -e UNKNOWN -e MISMATCH -e Error $(BENCH_BUILD)/xcheck.log; echo "FAIL xcheck (see $(BENCH_BUILD)/xcheck.log)"; exit 1; fi
+	else \
+	  grep -m 10 -e UNKNOWN -e MISMATCH -e Error $(BENCH_BUILD)/xcheck.log; \
+	  echo "FAIL xcheck (see $(BENCH_BUILD)/xcheck.log)"; exit 1; \
+	fi
