@@ -79,4 +79,4 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
      - 17,980 own cells
 
 Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
-``top-02-five-lanes.rst``.
+``top-02-five-lanes.rst``, ``checks-01.rst``.
