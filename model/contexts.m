@@ -59,7 +59,7 @@ var
   bank: array [context_t] of result_t;
   resets: 0..RESETS;
 
--- HELPERS
+-- FUNCTIONS
 function has_request(t: tag_t): boolean;
 begin
   return !isundefined(requests[t].pass);

@@ -219,15 +219,15 @@ begin
 end;
 
 -- CYCLE
--- Either port may go first (lead), which covers the rotating order.
+-- Either port may go first, which covers the rotating order.
 -- A late lookup refused for want of a context leaves every table as an idle
 -- cycle does, so every late lookup is granted here and the idle input stands
 -- for the refusal.
-ruleset in0: input_t; in1: input_t; lead: port_t do
+ruleset in0: input_t; in1: input_t; head_port: port_t do
   rule "cycle"
     (in0 != CONTINUE | ports[0].open_key) & (in1 != CONTINUE | ports[1].open_key) &
     (BROKEN_KEYS | ((in0 = CONTINUE) = ports[0].open_key & (in1 = CONTINUE) = ports[1].open_key)) &
-    (lead = 0 | ((in0 = ONE_BEAT | in0 = TWO_BEAT) & (in1 = ONE_BEAT | in1 = TWO_BEAT)))
+    (head_port = 0 | ((in0 = ONE_BEAT | in0 = TWO_BEAT) & (in1 = ONE_BEAT | in1 = TWO_BEAT)))
   ==>
   var
     inputs: array [port_t] of input_t;
@@ -273,7 +273,7 @@ ruleset in0: input_t; in1: input_t; lead: port_t do
 
     -- grants in port order
     for k: port_t do
-      p := (lead + k) % PORTS;
+      p := (head_port + k) % PORTS;
       granted[p] := false;
       undefine chosen[p];
       if inputs[p] = ONE_BEAT | inputs[p] = TWO_BEAT then
