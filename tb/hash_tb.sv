@@ -541,6 +541,12 @@ module hash_tb;
       return 1;
     endfunction
 
+    function bit contexts_full();
+      for (int stage = 0; stage < STAGES; stage++)
+        if (model.contexts_in_use(stage) < CONTEXTS) return 0;
+      return 1;
+    endfunction
+
     function int late_index_tag(int stage, int index);
       foreach (pass_queue[entry])
         if (pass_queue[entry].stage == stage && pass_queue[entry].index == index) return int'(pass_queue[entry].tag);
@@ -613,6 +619,14 @@ module hash_tb;
     traffic(length);
     wait_ready();
     bench.queue_after_reset();
+  endtask
+
+  // Late lookups with every stage's passes held back, until no stage has a
+  // context left.
+  task automatic fill_contexts();
+    bench.mix.passes_on = 4'b0000;
+    for (int guard = 0; guard < 3000 && !bench.contexts_full(); guard++) traffic(1);
+    bench.require(bench.contexts_full(), "every context of every stage taken");
   endtask
 
   task automatic start_bench(int reset_length);
@@ -725,6 +739,8 @@ module hash_tb;
   endtask
 
   task automatic test_recirc();
+    int aged_before;
+    int pass_hits_before;
     start_bench(2);
     bench.queue_profiles(2, 0);
     drain_config();
@@ -803,6 +819,41 @@ module hash_tb;
     traffic(200);
     bench.mix.idle = 100;
     traffic(100);
+    idle(30);
+
+    // Every context of every stage is taken and freed by its second pass,
+    // then taken again. With no tick in between, all start from age 0.
+    bench.queue_write(ADDRESS_AGE_PERIOD, 32'h0000_FFFF);
+    drain_config();
+    idle(10);
+    bench.mix.idle = 0;
+    bench.mix.two_beat = 85;
+    bench.mix.pass = 100;
+    bench.mix.pass_early = 0;
+    bench.mix.pass_slot = 100;
+    bench.mix.pass_delay = 20;
+    bench.mix.bad_pass = 0;
+    bench.mix.duplicate = 0;
+    fill_contexts();
+    aged_before = bench.model.count_aged_out;
+    pass_hits_before = bench.model.count_pass_hit;
+    bench.mix.passes_on = 4'b1111;
+    bench.mix.duplicate = 50;
+    traffic(300);
+    bench.require(bench.model.count_pass_hit >= pass_hits_before + STAGES * CONTEXTS, "every context freed by a pass");
+    bench.mix.duplicate = 0;
+    fill_contexts();
+
+    // A period of 64 ages them all out together at its seventh tick, while
+    // late lookups press for contexts. The held passes then find them free
+    // or held for another tag.
+    bench.queue_write(ADDRESS_AGE_PERIOD, 32'd64);
+    drain_config();
+    traffic(8 * 64 + 100);
+    bench.require(bench.model.count_aged_out >= aged_before + STAGES * CONTEXTS, "every context aged out");
+    bench.mix.idle = 100;
+    bench.mix.passes_on = 4'b1111;
+    for (int guard = 0; guard < 1500 && bench.pass_queue.size() > 0; guard++) traffic(1);
     idle(30);
     bench.require(bench.model.count_pass_hit > 0, "second pass finding its context filled");
     bench.require(bench.model.count_pass_waiting > 0, "second pass finding its context waiting");
