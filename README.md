@@ -22,7 +22,7 @@ scaled to 800 pixels wide.
 Layout figures come from the runs named, on commit 2cfc447 (`Set LANES to 5
 after the lane-count trial`); later RTL commits change only assertion
 qualifiers, which synthesis drops. Bench and mutant figures come from
-`signoff run --only lock,design,bench,mutants` on commit 29219ae. The run
+`signoff run --only lock,design,bench,mutants` on commit 9bc2d51. The run
 records are in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -30,8 +30,8 @@ records are in `runs/`.
 | core clock at SS, tile | 952 ps | WNS +32.8 ps at placement | top-02 |
 | core clock at SS, top | 952 ps | WNS +10.8 ps at placement, -292.2 ps with global-route estimates | top-02 |
 | throughput | 4.2 lookups/ns | 4.2017 (steady-state window of the workload run) | signoff bench |
-| testbench | every run passes | 12 of 12 runs pass, 7.8 s together | signoff bench |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30, open), 75% (15 of 20) | signoff mutants |
+| testbench | every run passes | 12 of 12 runs pass, 9.0 s together | signoff bench |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | signoff mutants |
 | no control output unknown after reset | none | none (four-state run) | make xcheck |
 | coverage | 90% lines and branches | not run yet | |
 | global route | no overflow | 35,477 overflow in the band | top-02 |
@@ -53,8 +53,10 @@ records are in `runs/`.
   model and testbench (all runs pass, with the workload's figure), mutants
   in CI, the equivalence proof of each level's placed netlist, and both
   levels placed at 952 ps with `signoff run --early` passing on each.
-- Open, listed in `signoff/pending`: five mutant survivors (25 of 30
-  caught against 26 needed).
+- Mutant survivors: five remain (three in the reservation's arrival search,
+  the reset term of one context's clock gate, and port 3's accept flag);
+  the first three need free gaps that the queue-room rule never allows, as
+  far as we have traced them, which is not a proof.
 - Open: global-route overflow in the band and the return path's timing with
   routed estimates (runs top-01 and top-02), coverage in CI, the clock
   trees, routing, GDS, the grid's drop, power, and the full sign-off of both
