@@ -62,7 +62,8 @@ lengths, by tracing the mutated netlist; not proved), 100 (the reset term of
 one context's state gate) and 102 (port 3's accept flag, whose registers are
 read only two cycles after an accept). The open item was removed.
 
-A full CI run (``bash .ci/run`` on a fresh clone, with an empty HOME) passed
-all five steps in about 20 minutes: function, the flow of both levels to
-global route, the early sign-off of both placed levels, the floorplan and
-scan check, and the equivalence of both levels.
+A full CI run (``bash .ci/run`` on a fresh clone of commit 2d24e18, with an
+empty HOME) passed all five steps in 966 s: function (lock, design, bench,
+mutants), the flow of both levels to global route, the early sign-off of both
+placed levels, the floorplan and scan check, and the equivalence of both
+levels.
