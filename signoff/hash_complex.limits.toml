@@ -38,12 +38,10 @@ load_ff = 10.0
 # POWER AND LAYERS
 # The block's drop limit is 3% at 1.25 times peak power, which is 2.4% at the
 # workload's own power. The top's share is 1.8%, from the bumps to the tiles'
-# pins and the top's own cells.
+# pins and the top's own cells. The SRAMs' Liberty states their power, and
+# [power] macro_mw would only add to it, so it is not set.
 [limits]
 ir_drop_pct = 1.8
-
-[power]
-macro_mw = { fakeregfile_64x64 = 1.2, fakeregfile_128x64 = 1.2 }
 
 [routing]
 top_layer = "M7"
@@ -54,3 +52,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lookups_per_ns"
 min = 4.2
+
+# OUTLINE
+# The outline at RTL freeze: two rows of four tiles at 62% and the band.
+[[goal]]
+figure = "die_area_um2"
+max = 185700

@@ -24,3 +24,9 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# OUTLINE
+# The outline at RTL freeze, at 62% utilization when placement starts.
+[[goal]]
+figure = "die_area_um2"
+max = 10940
