@@ -2,7 +2,8 @@ source [file normalize [file dirname [info script]]]/hierarchy.tcl
 
 # SETTINGS
 set corner $::env(CORNER)
-set check_name "flat timing $corner"
+set mode $::env(MODE)
+set check_name "flat timing $mode $corner"
 set sdc $::env(SDC)
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -13,6 +14,9 @@ set tile_skew_limit 60.0                   ;# ps, inside one tile
 
 if {$corner ni {SS FF}} {
   check_fail "corner $corner is neither SS nor FF"
+}
+if {$mode ni {func shift}} {
+  check_fail "mode $mode is neither func nor shift"
 }
 if {![file readable $sdc]} {
   check_fail "cannot read $sdc"
@@ -34,9 +38,31 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} \
-  -digits 1 > $reports/setup_$corner.rpt
+  -digits 1 > $reports/setup_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} \
-  -digits 1 > $reports/hold_$corner.rpt
+  -digits 1 > $reports/hold_${mode}_$corner.rpt
+
+# CHAIN HOPS
+# In shift mode the scan paths end on the flops' SI pins. Their worst slack is given apart, since
+# functional paths through D set the mode's worst figures.
+if {$mode eq "shift"} {
+  set scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
+  if {[llength $scan_inputs] == 0} {
+    check_fail "no scan flop SI pins found"
+  }
+  set hops {}
+  foreach side {max min} {
+    set paths [find_timing_paths -to $scan_inputs -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      check_fail "no $side path ends on a scan input"
+    }
+    dict set hops $side [get_property [lindex $paths 0] slack]
+    report_checks -to $scan_inputs -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+      -fields {slew capacitance fanout} -digits 1 > $reports/chain_${side}_$corner.rpt
+  }
+  puts [format "flat timing %s %s: chain hops %d, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $mode $corner [llength $scan_inputs] [dict get $hops max] [dict get $hops min]]
+}
 
 # CLOCK ARRIVAL AT EVERY FLOP
 # A flop's insertion is the midpoint of its early and late arrival, so the 5% derates do not
@@ -65,7 +91,7 @@ if {[llength $unclocked] > 0} {
 }
 
 set failures {}
-set table [open $reports/clock_$corner.rpt w]
+set table [open $reports/clock_${mode}_$corner.rpt w]
 puts $table [format "%-10s %7s %9s %9s %8s  %s" group flops min_ps max_ps skew_ps latest]
 set all {}
 dict for {group arrivals} $groups {
@@ -105,17 +131,17 @@ if {$hold_wns < 0.0} {
 }
 
 # RESULT
-set channel [open $reports/clock_$corner.rpt]
+set channel [open $reports/clock_${mode}_$corner.rpt]
 puts [read -nonewline $channel]
 close $channel
-puts [format "flat timing %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-  $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-puts [format "flat timing %s: insertion %.1f to %.1f ps, skew %.1f ps" \
-  $corner [lindex $earliest 0] [lindex $latest 0] $skew]
+puts [format "flat timing %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts [format "flat timing %s %s: insertion %.1f to %.1f ps, skew %.1f ps" \
+  $mode $corner [lindex $earliest 0] [lindex $latest 0] $skew]
 if {[llength $failures] > 0} {
   foreach failure $failures {
     puts "  $failure"
   }
   check_fail "[llength $failures] targets missed"
 }
-puts "PASS flat timing $corner"
+puts "PASS flat timing $mode $corner"
