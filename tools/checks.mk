@@ -32,15 +32,18 @@ CHECK_HIERARCHY = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NET
   TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEFS="$(CHECK_TILE_SPEFS)" SDC=constraints/hash_complex.func.sdc
 
 # FLAT TIMING
-# One session for each corner, since a session with several mixes their clock latencies.
+# One session for each mode and corner, since a session with several corners mixes their clock
+# latencies.
 check-timing: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF)
 	@mkdir -p $(CHECKS)/timing
 	@failed=0; \
-	for corner in SS FF; do \
-	  log=$(CHECKS)/timing/$$corner.log; \
-	  ( CORNER=$$corner REPORTS=$(CHECKS)/timing $(CHECK_HIERARCHY) \
-	    $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/flat_timing.tcl > $$log 2>&1; status=$$?; \
-	    grep '^flat timing' $$log; $(call check_verdict,$$log) ) || failed=1; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    log=$(CHECKS)/timing/$${mode}_$$corner.log; \
+	    ( CORNER=$$corner MODE=$$mode REPORTS=$(CHECKS)/timing $(CHECK_HIERARCHY) SDC=constraints/hash_complex.$$mode.sdc \
+	      $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/flat_timing.tcl > $$log 2>&1; status=$$?; \
+	      grep '^flat timing' $$log; $(call check_verdict,$$log) ) || failed=1; \
+	  done; \
 	done; \
 	exit $$failed
 
