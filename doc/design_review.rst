@@ -4,7 +4,8 @@ Design review
 Each row is a case that breaks the plan as first written, with its fix and
 the test or run that covers it. Findings R1 to R12 come from the review of the
 first architecture and S1 to S3 from a second review of the plan. No target was
-relaxed to close any of them.
+relaxed to close any of them. P1 and P2 were found later, in the layout and
+sign-off runs, and are kept here with the same columns.
 
 Tests are testbench runs named by their plusarg. The assertions are the RTL's
 own (one arrival per stage per cycle, arrival in exactly the predicted cycle,
@@ -180,3 +181,16 @@ the commit that adds the testbench.
        plan, section Pipeline).
      - ``+test=two_beat``, predicted-arrival assertion, pipeline model
      - passes (bench review case)
+   * - P1
+     - In mode ``shift`` the constraints held ``scan_en`` at 1, which holds
+       the test enable of every clock gate at 1. The timer then passes no
+       clock edge through the gates, so 14,081 endpoints of the tile and
+       38,472 of the top had no clock in that mode, and the shift paths into
+       the flops behind the gates were timed in no mode.
+     - medium
+     - The shift constraints hold the scan flops' SE pins at 1 and leave the
+       clock gates' test pins free (the plan, section Scan).
+     - flow gate, flat timing in both modes with the chain hops, the
+       sign-off timing groups
+     - closed: no unclocked endpoint, worst chain hop +10.7 ps of hold at FF
+       (run checks-14)

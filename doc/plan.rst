@@ -385,9 +385,11 @@ Stage pins
 ~~~~~~~~~~
 
 Each stage has 408 inputs and 187 outputs on the north edge, within its
-section of about 115 um. Inputs are placed on M5 at 0.24 um (every fifth
-track), about 98 um, and outputs on M7 at 0.512 um (every eighth track),
-about 96 um. The edge carries 2,380 signal pins. ``clk`` and ``rst_n`` enter
+section of about 130 um. All 595 are placed on M5, spread evenly over the
+free M5 tracks of the section, responses on the outer side, then the key,
+and the control bits and tag nearer the middle of the band. The edge carries
+2,380 signal pins. An earlier version of this plan put the outputs on M7,
+but the pin script places every stage pin on M5. ``clk`` and ``rst_n`` enter
 at the southwest corner, and ``scan_en``, ``scan_in`` and ``scan_out`` sit on
 the south edge, the pins of tiles k and k + 4 under column k.
 
@@ -504,7 +506,10 @@ the port, band and response registers (about 7,000) and the calendars (about
 3,500). The top's chains set the shift time, about 27 us a load at 10 ns.
 The 40 scan inputs, 40 scan outputs and ``scan_en`` sit on the south edge.
 In mode ``shift``, ``scan_en`` is held high and every clock gate is open
-through its test enable.
+through its test enable. The shift constraints hold the scan flops' SE pins
+at 1 rather than ``scan_en``, because the timer passes no clock edge through
+a clock gate whose test enable is held at 1 and would leave the flops behind
+it unclocked (run checks-14).
 
 Tile port budgets
 -----------------
