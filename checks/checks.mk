@@ -27,6 +27,10 @@ CHECK_TILE_SPEFS ?= $(foreach copy,0 1 2 3 4 5 6 7,u_tile_$(copy)=$(CHECK_TILE_S
 # 0 for levels without a clock tree, whose power is then taken with ideal clocks
 CHECK_CLOCK_TREE ?= 1
 
+# Each SRAM macro's power in the power and IR checks, in mW, or liberty for its Liberty's power
+# at the workload. The specification counts 1.2 mW.
+CHECK_SRAM_MW ?= 1.2
+
 CHECK_WORKLOAD_VCD ?= $(BENCH_DUMP_VCD)
 CHECK_WORKLOAD_LOG ?= $(BENCH_DUMP_LOG)
 
@@ -47,8 +51,12 @@ $(CHECKS)/workload/window.txt: $(CHECK_WORKLOAD_VCD) $(CHECK_WORKLOAD_LOG) check
 
 # STATIC IR DROP AT EACH TILE COPY
 # The analyses of both levels are made in tools/checks.mk; this adds them up and draws the maps.
+# Wire and via resistance come from the platform's RC values (platform) or from the database
+# alone (database), which fails on a layer that has none.
+CHECK_IR_RESISTANCE ?= platform
+
 check-ir: $(CHECKS)/ir/top/drops.tsv $(CHECKS)/ir/tile/drops.tsv
-	$(PYTHON) checks/ir_report.py $(CHECKS)/ir/top $(CHECKS)/ir/tile $(CHECKS)/ir
+	$(PYTHON) checks/ir_report.py $(CHECKS)/ir/top $(CHECKS)/ir/tile $(CHECKS)/ir --bumps $(CHECK_BUMPS)
 
 # GATE ON THE ROUTED LEVELS
 # Judges each level's final files as they stand; the flow stages that make them run ahead of it.

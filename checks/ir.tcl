@@ -12,7 +12,7 @@ proc check_fail {message} {
 }
 
 # open_level DATABASE EXTRA_LEFS EXTRA_LIBS: a level's .odb, or its .def with the kit's LEF, at the
-# typical corner, with resistances on every supply layer
+# typical corner, with resistances on every supply layer from the source that RESISTANCE names
 proc open_level {database extra_lefs extra_libs} {
   foreach file [concat [list $database] $extra_lefs $extra_libs] {
     if {![file readable $file]} {
@@ -28,12 +28,32 @@ proc open_level {database extra_lefs extra_libs} {
   } else {
     read_db $database
   }
-  kit_set_rc
 
-  # The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021). They take
-  # the sign-off command's value, a little above the extraction rules' 8.4e-3 and 8.9e-3.
-  foreach layer {M8 M9} {
-    set_layer_rc -layer $layer -resistance 0.01
+  # RESISTANCE
+  # The platform's values are per micron of a layer's minimum width, in the Liberty's units, so
+  # the Liberty must be read first: without it the analysis took them as ohms and read microvolts.
+  switch -- $::env(RESISTANCE) {
+    platform {
+      kit_set_rc
+      # The platform gives M8 and M9 none, which stops the analysis (PSM-0021). They take M7's
+      # 0.401 ohm per square, as the sign-off command does, at their 0.04 um minimum width.
+      foreach layer {M8 M9} {
+        set_layer_rc -layer $layer -resistance 0.010025
+      }
+    }
+    database {
+      # Only what the database holds: the technology LEF's RESISTANCE values in a DEF read with
+      # the kit's LEF, and whatever the flow stored in an .odb.
+      set tech [ord::get_db_tech]
+      foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+        if {[[$tech findLayer $layer] getResistance] <= 0.0} {
+          check_fail "the database holds no resistance for $layer"
+        }
+      }
+    }
+    default {
+      check_fail "RESISTANCE is '$::env(RESISTANCE)', neither platform nor database"
+    }
   }
 }
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Adds the top's and the tile's static drop at each tile copy, holds them to their shares, and draws the maps."""
+"""Adds the top's and the tile's static drop at each tile copy, holds them to their shares, tables the copies with their bumps, and draws the maps."""
 
 import argparse
 import csv
@@ -38,6 +38,46 @@ def read_drops(path, level):
     if not drops:
         fail(f"{path} holds no drops")
     return drops
+
+
+def read_tiles(path):
+    """{instance: (x0, y0, x1, y1)} of the top's tile copies, in um."""
+    tiles = {}
+    try:
+        with open(path) as table:
+            rows = list(csv.reader(table, delimiter="\t"))
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not rows or rows[0] != ["instance", "x0_um", "y0_um", "x1_um", "y1_um"]:
+        fail(f"{path} has no outline header")
+    for row in rows[1:]:
+        try:
+            tiles[row[0]] = tuple(float(value) for value in row[1:5])
+        except (ValueError, IndexError):
+            fail(f"cannot parse the line '{' '.join(row)}' of {path}")
+    return tiles
+
+
+def read_bumps(path):
+    """[(net, x, y)] of the bump file of the power-grid step."""
+    bumps = []
+    try:
+        with open(path) as table:
+            rows = list(csv.reader(table))
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not rows or rows[0] != ["bump", "net", "x_um", "y_um"]:
+        fail(f"{path} has no bump header")
+    for row in rows[1:]:
+        try:
+            if row[1] not in RAILS:
+                raise ValueError
+            bumps.append((row[1], float(row[2]), float(row[3])))
+        except (ValueError, IndexError):
+            fail(f"cannot parse the line '{','.join(row)}' of {path}")
+    if not bumps:
+        fail(f"{path} holds no bumps")
+    return bumps
 
 
 def read_voltages(path):
@@ -120,6 +160,10 @@ def main():
     parser.add_argument("--supply", type=float, default=0.70, help="V")
     parser.add_argument("--top-share", type=float, default=1.8, help="percent at the workload's power")
     parser.add_argument("--tile-share", type=float, default=0.6, help="percent at the workload's power")
+    parser.add_argument("--peak", type=float, default=1.25, help="power of the limit over the workload's")
+    parser.add_argument("--bumps", required=True, help="bump file of the top's power-grid step")
+    parser.add_argument("--other-top", help="folder of a second analysis of the top, added up in one more column")
+    parser.add_argument("--other-label", default="other", help="heading of that column")
     options = parser.parse_args()
 
     top_dir = pathlib.Path(options.top)
@@ -174,6 +218,39 @@ def main():
         lines.append(f"{'top':<9} {net:<4} {top[('top', net)]:7.2f} {own:7.2f} {'':>7} {'':>8} {own:7.2f}")
         if own > options.top_share:
             failures.append(f"top's own cells {net}: {own:.2f}% over {options.top_share}%")
+
+    # TABLE OF THE COPIES
+    # Static drop scales with current, so the drop at the limit's power is the workload's times the peak factor.
+    outlines = read_tiles(top_dir / "tiles.tsv")
+    bumps = read_bumps(options.bumps)
+    other = read_drops(pathlib.Path(options.other_top) / "drops.tsv", "top") if options.other_top else None
+    header = ["Copy", "Bumps over it (VDD, VSS)", "Net", "Top at its pins (mV)", "Tile (mV)", "Sum (%)",
+              f"Sum at {options.peak:g} times (%)"]
+    if other:
+        header.append(f"Sum at {options.peak:g} times, {options.other_label} (%)")
+    rows = []
+    for instance in tiles:
+        if instance not in outlines:
+            fail(f"the top's outlines have no {instance}")
+        x0, y0, x1, y1 = outlines[instance]
+        over = {net: sum(1 for bump_net, x, y in bumps if bump_net == net and x0 <= x < x1 and y0 <= y < y1)
+                for net in RAILS}
+        for net in RAILS:
+            total = percent(top[(instance, net)] + tile[(instance, net)])
+            row = [instance, f"{over['VDD']}, {over['VSS']}", net, f"{top[(instance, net)]:.2f}",
+                   f"{tile[(instance, net)]:.2f}", f"{total:.2f}", f"{total * options.peak:.2f}"]
+            if other:
+                if (instance, net) not in other:
+                    fail(f"the second top analysis has no {net} drop at {instance}")
+                row.append(f"{percent(other[(instance, net)] + tile[(instance, net)]) * options.peak:.2f}")
+            rows.append(row)
+    table = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        table.append(f"   * - {row[0]}")
+        table.extend(f"     - {cell}" for cell in row[1:])
+    (output / "copies.rst").write_text("\n".join(table) + "\n")
+    lines.append(f"copies: {output / 'copies.rst'}, limit {limit * options.peak:.1f}% at {options.peak:g} times "
+                 f"the workload's power")
 
     # MAPS
     # Each map is scaled to its level's share, so red marks a drop at or over the share.

@@ -41,7 +41,7 @@ dict for {tile cells} $copies {
   if {[llength $missing] > 0} {
     check_fail "[llength $missing] cells of $tile without power in $power_table, first [lindex $missing 0]"
   }
-  puts [format "IR drop, tile: %s at %.2f mW" $tile [expr {1e3 * $total}]]
+  puts [format "IR drop, tile: %s at %.2f mW, %s resistance" $tile [expr {1e3 * $total}] $::env(RESISTANCE)]
 
   foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [rail_voltage $net]

@@ -85,7 +85,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $missing] > 0} {
   check_fail "[llength $missing] cells without power in $power_table, first [lindex $missing 0]"
 }
-puts [format "IR drop, top: %.1f mW from the workload's table" [expr {1e3 * $total}]]
+puts [format "IR drop, top: %.1f mW from the workload's table, %s resistance" [expr {1e3 * $total}] $::env(RESISTANCE)]
 
 # ANALYSIS
 # The drop of a tile copy is the worst at its own supply pins, that of the top's logic the worst
@@ -111,5 +111,17 @@ close $drops
 set die [[ord::get_db_block] getDieArea]
 set file [open $out/die.txt w]
 puts $file [format "%.3f %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+close $file
+
+# OUTLINE OF EACH TILE COPY
+set file [open $out/tiles.tsv w]
+puts $file "instance\tx0_um\ty0_um\tx1_um\ty1_um"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "hash_tile"} {
+    set box [$inst getBBox]
+    puts $file [format "%s\t%.3f\t%.3f\t%.3f\t%.3f" [$inst getName] [ord::dbu_to_microns [$box xMin]] \
+      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
 close $file
 puts "IR drop, top: drops in $out/drops.tsv"

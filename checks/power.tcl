@@ -11,7 +11,10 @@ set reports $::env(REPORTS)
 set power_table $::env(POWER_TABLE)
 file mkdir $reports
 
-set sram_mw 1.2                            ;# each SRAM macro, as the specification counts it
+set sram_mw $::env(SRAM_MW)                ;# mW each SRAM macro, or liberty
+if {$sram_mw ne "liberty" && !([string is double -strict $sram_mw] && $sram_mw >= 0)} {
+  check_fail "SRAM_MW is '$sram_mw', neither a power in mW nor liberty"
+}
 
 foreach file [list $sdc $activity_script $window_dir/until_begin.vcd $window_dir/until_end.vcd $window_dir/window.txt] {
   if {![file readable $file]} {
@@ -56,7 +59,7 @@ if {abs($window * 1e9 - ($end_ns - $begin_ns)) > 0.01 * ($end_ns - $begin_ns)} {
 
 # POWER BY GROUP
 # Every leaf cell counts to its tile copy, to the SRAMs or to the top's own logic. The SRAMs
-# count at the specification's figure in place of their Liberty's.
+# count at SRAM_MW in place of their Liberty's power, unless it is liberty.
 set sums [dict create]
 set table [open $power_table w]
 puts $table "instance\tpower_w"
@@ -67,7 +70,9 @@ foreach cell $cells early $energy(begin) late $energy(end) {
   set power [expr {($late - $early) / $window}]
   if {[get_property $cell is_memory] || [get_property $cell ref_name] in $sram_masters} {
     set group srams
-    set power [expr {$sram_mw / 1e3}]
+    if {$sram_mw ne "liberty"} {
+      set power [expr {$sram_mw / 1e3}]
+    }
     incr srams
   } else {
     set group [hierarchy_group $name]
@@ -102,6 +107,7 @@ foreach group [concat top $tiles srams] {
 puts $report [format "%-9s %7s %9.3f" all "" [expr {1e3 * $total}]]
 puts $report [format "window %.3f to %.3f ns of the workload, %s clocks, %d cells below zero taken as zero" \
   $begin_ns $end_ns [expr {$clock_tree ? "propagated" : "ideal"}] $negative]
+puts $report [expr {$sram_mw eq "liberty" ? "SRAMs at their Liberty's power" : "SRAMs at $sram_mw mW each"}]
 close $report
 
 # RESULT
