@@ -50,24 +50,24 @@ check-timing: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHE
 # POWER OF THE WORKLOAD
 check-power: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF) $(CHECKS)/workload/window.txt
 	@mkdir -p $(CHECKS)/power
-	@CORNER=TT CLOCK_TREE=$(CHECK_CLOCK_TREE) $(CHECK_HIERARCHY) ACTIVITY_SCRIPT=tools/workload_activity.tcl \
+	@CORNER=TT CLOCK_TREE=$(CHECK_CLOCK_TREE) SRAM_MW=$(CHECK_SRAM_MW) $(CHECK_HIERARCHY) ACTIVITY_SCRIPT=tools/workload_activity.tcl \
 	WINDOW_DIR=$(CHECKS)/workload SCOPE=hash_tb/dut REPORTS=$(CHECKS)/power POWER_TABLE=$(CHECKS)/power/instances.tsv \
 	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/power.tcl > $(CHECKS)/power/power.log 2>&1; status=$$?; \
-	sed -n '/^group /,/^window /p' $(CHECKS)/power/power.log; $(call check_verdict,$(CHECKS)/power/power.log)
+	sed -n '/^group /,/^SRAMs at /p' $(CHECKS)/power/power.log; $(call check_verdict,$(CHECKS)/power/power.log)
 
 # IR DROP OF EACH LEVEL
 # Both take every instance's power from the workload's table.
 $(CHECKS)/ir/top/drops.tsv: check-power $(CHECK_TOP_DATABASE) $(CHECK_BUMPS)
 	@mkdir -p $(@D)
 	@DATABASE=$(CHECK_TOP_DATABASE) BUMPS=$(CHECK_BUMPS) POWER_TABLE=$(CHECKS)/power/instances.tsv \
-	TILE_VIEWS=$(CHECK_TILE_VIEWS) OUT=$(@D) \
+	TILE_VIEWS=$(CHECK_TILE_VIEWS) RESISTANCE=$(CHECK_IR_RESISTANCE) OUT=$(@D) \
 	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/ir_top.tcl > $(@D)/ir.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] || ! [ -s $@ ]; then grep '^FAIL' $(@D)/ir.log || echo "FAIL IR drop, top: see $(@D)/ir.log"; \
 	  rm -f $@; exit 1; fi
 
 $(CHECKS)/ir/tile/drops.tsv: check-power $(CHECK_TILE_DATABASE)
 	@mkdir -p $(@D)
-	@DATABASE=$(CHECK_TILE_DATABASE) POWER_TABLE=$(CHECKS)/power/instances.tsv OUT=$(@D) \
+	@DATABASE=$(CHECK_TILE_DATABASE) POWER_TABLE=$(CHECKS)/power/instances.tsv RESISTANCE=$(CHECK_IR_RESISTANCE) OUT=$(@D) \
 	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/ir_tile.tcl > $(@D)/ir.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] || ! [ -s $@ ]; then grep '^FAIL' $(@D)/ir.log || echo "FAIL IR drop, tile: see $(@D)/ir.log"; \
 	  rm -f $@; exit 1; fi
