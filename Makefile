@@ -7,11 +7,12 @@ OPENROAD ?= openroad
 
 .PHONY: all ci function early check-floorplan model signoff clean
 
-all: tile-final tile-abstract top-final
+all: tile-final tile-abstract top-final views
 
 include tools/sim.mk
 include tools/tile.mk
 include tools/top.mk
+include tools/views.mk
 include tools/equiv.mk
 include tools/scan.mk
 include checks/checks.mk
@@ -60,6 +61,14 @@ doc-picture: top-final
 	convert $(BUILD)/hash_complex/reports/final.png -resize 800x doc/layout.png
 	cp $(BUILD)/checks/ir/ir_top.png $(BUILD)/checks/ir/ir_tile.png doc/
 
+# BUMP MAP
+# Picture and table of the top's bumps, from the bump file that its power-grid step writes.
+.PHONY: doc-bumps
+
+doc-bumps: top-floorplan
+	$(PYTHON) checks/bump_map.py $(TOP_BUILD)/bumps.csv $(TOP_BUILD)/2_floorplan.def doc/bump_map.png doc/bump_map.rst \
+	  --lef $(TILE_BUILD)/views/hash_tile.lef $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef
+
 # BUMP SOURCES
 # Sign-off reads the bumps from a committed copy of what the power-grid step writes, so that
 # its configuration reads without a build. check-bumps fails on a stale copy.
@@ -87,17 +96,30 @@ ci:
 FINAL_CHECKS := CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v CHECK_TILE_NETLIST=$(TILE_BUILD)/6_final.v \
   CHECK_TOP_SPEF=$(TOP_BUILD)/6_final_SS.spef CHECK_TILE_SPEF=$(TILE_BUILD)/6_final_SS.spef
 SIGNOFF_STEPS := signoff-tile signoff-top scan-shift check-vt check-timing check-power check-ir
+SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff-tile signoff-top
+.PHONY: signoff-tile signoff-top release release-tile release-top
 
 signoff-tile: tile-final tile-abstract
-	$(SIGNOFF) run signoff/hash_tile.toml --out $(BUILD)/signoff/hash_tile
+	$(SIGNOFF) run signoff/hash_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hash_tile
 
 signoff-top: tile-final tile-abstract top-final
-	$(SIGNOFF) run signoff/hash_complex.toml --out $(BUILD)/signoff/hash_complex
+	$(SIGNOFF) run signoff/hash_complex.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hash_complex
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS),$(FINAL_CHECKS))
+
+# RELEASE BARS
+# The same runs with every open item failing. Each level has its own folder, so the release runs
+# can go beside the runs of make signoff.
+release-tile: tile-final tile-abstract
+	$(SIGNOFF) run signoff/hash_tile.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hash_tile.release
+
+release-top: tile-final tile-abstract top-final
+	$(SIGNOFF) run signoff/hash_complex.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hash_complex.release
+
+release:
+	$(call run_steps,release,release-tile release-top)
 
 clean:
 	rm -rf $(BUILD)/hash_tile $(BUILD)/hash_complex $(BUILD)/bench $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/scan $(BUILD)/formal
