@@ -194,3 +194,18 @@ the commit that adds the testbench.
        sign-off timing groups
      - closed: no unclocked endpoint, worst chain hop +10.7 ps of hold at FF
        (run checks-14)
+   * - P2
+     - The top's static drop check counts each SRAM at its Liberty's power,
+       5.78 mW at the workload, where the specification counts 1.2 mW. At
+       that power the parked-result SRAMs of the north row read 2.07% on
+       ``VDD`` and 1.93% on ``VSS`` against the top's 1.8% share.
+     - medium
+     - None in the grid. The drop lies 70 to 78% in the M8 and M9 mesh
+       between bumps of the net, and every crossing down to the SRAMs' pins
+       has its vias, so the hookup is sound. The grid is not widened for a
+       power that the specification does not count.
+     - sign-off ir, own IR check calibrated against it, at the Liberty's
+       power and at 1.2 mW an SRAM
+     - open on a ``tool:`` row of ``signoff/pending``; own check 0.96% at
+       the top's cells and at most 0.99% summed at a tile copy (run
+       checks-12)
