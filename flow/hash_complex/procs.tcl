@@ -122,15 +122,13 @@ proc south_pin {port x used} {
 
 # REPORTS
 
-# report_top DIR NAME: the top's own cells without fillers and decaps, area and utilization beside the blocks, and timing, in DIR/NAME_summary.rpt
+# report_top DIR NAME: the stage report with the top's own cells, without fillers, decaps and taps, beside the blocks
 proc report_top {dir name} {
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew capacitance fanout} -digits 1 > $dir/${name}_paths.rpt
-  report_cell_usage -verbose > $dir/${name}_cells.rpt
+  report_stage $dir $name top_counts
+}
 
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
+# top_counts BLOCK CORE: summary lines of blocks, own cells, flops, taps, area and utilization of the core beside the blocks
+proc top_counts {block core} {
   set free_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
   set cells 0
   set area 0.0
@@ -159,23 +157,12 @@ proc report_top {dir name} {
     }
   }
 
-  set summary [open $dir/${name}_summary.rpt w]
-  puts $summary "stage        $name"
-  puts $summary [format "die_um       %.3f x %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
-  puts $summary [format "core_um      %.3f x %.3f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+  set lines {}
   dict for {master count} $blocks {
-    puts $summary [format "blocks       %d %s" $count $master]
+    lappend lines [format "blocks       %d %s" $count $master]
   }
-  puts $summary "cells        $cells"
-  puts $summary "flops        $flops"
-  puts $summary "taps         $taps"
-  puts $summary [format "area_um2     %.1f" $area]
-  puts $summary [format "free_um2     %.1f" $free_area]
-  puts $summary [format "utilization  %.1f%% of the core beside the blocks" [expr {100.0 * $area / $free_area}]]
-  puts $summary [format "wns_ps       %.1f" [worst_slack -max]]
-  puts $summary [format "tns_ps       %.1f" [total_negative_slack -max]]
-  close $summary
-  set summary [open $dir/${name}_summary.rpt]
-  puts [read $summary]
-  close $summary
+  lappend lines "cells        $cells" "flops        $flops" "taps         $taps" [format "area_um2     %.1f" $area] \
+    [format "free_um2     %.1f" $free_area] \
+    [format "utilization  %.1f%% of the core beside the blocks" [expr {100.0 * $area / $free_area}]]
+  return $lines
 }

@@ -35,15 +35,32 @@ proc save_stage {dir name} {
   write_def $dir/$name.def
 }
 
-# report_stage DIR NAME: timing at the loaded corners, area, utilization and cell counts without fillers and decaps in DIR/NAME_*.rpt
-proc report_stage {dir name} {
+# report_stage DIR NAME ?COUNTS?: timing at the loaded corners and the counts of the proc COUNTS in DIR/NAME_*.rpt
+proc report_stage {dir name {counts stage_counts}} {
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 1 > $dir/${name}_paths.rpt
   report_cell_usage -verbose > $dir/${name}_cells.rpt
 
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set summary [open $dir/${name}_summary.rpt w]
+  puts $summary "stage        $name"
+  puts $summary [format "die_um       %.3f x %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  puts $summary [format "core_um      %.3f x %.3f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+  foreach line [$counts $block $core] {
+    puts $summary $line
+  }
+  puts $summary [format "wns_ps       %.1f" [worst_slack -max]]
+  puts $summary [format "tns_ps       %.1f" [total_negative_slack -max]]
+  close $summary
+  set summary [open $dir/${name}_summary.rpt]
+  puts [read $summary]
+  close $summary
+}
+
+# stage_counts BLOCK CORE: summary lines of cells, flops, area and utilization without fillers and decaps
+proc stage_counts {block core} {
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
   set cells 0
   set area 0.0
@@ -59,21 +76,8 @@ proc report_stage {dir name} {
       incr flops
     }
   }
-
-  set summary [open $dir/${name}_summary.rpt w]
-  puts $summary "stage        $name"
-  puts $summary [format "die_um       %.3f x %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
-  puts $summary [format "core_um      %.3f x %.3f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
-  puts $summary "cells        $cells"
-  puts $summary "flops        $flops"
-  puts $summary [format "area_um2     %.1f" $area]
-  puts $summary [format "utilization  %.1f%%" [expr {100.0 * $area / $core_area}]]
-  puts $summary [format "wns_ps       %.1f" [worst_slack -max]]
-  puts $summary [format "tns_ps       %.1f" [total_negative_slack -max]]
-  close $summary
-  set summary [open $dir/${name}_summary.rpt]
-  puts [read $summary]
-  close $summary
+  return [list "cells        $cells" "flops        $flops" [format "area_um2     %.1f" $area] \
+    [format "utilization  %.1f%%" [expr {100.0 * $area / $core_area}]]]
 }
 
 # report_corners LABEL CORNERS: worst setup slack, total negative slack and worst hold slack at each corner, one line each
