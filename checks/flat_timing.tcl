@@ -12,19 +12,12 @@ set insertion_limit 650.0                  ;# ps, every flop
 set skew_limit 120.0                       ;# ps, across the hierarchy
 set tile_skew_limit 60.0                   ;# ps, inside one tile
 
-if {$corner ni {SS FF}} {
-  check_fail "corner $corner is neither SS nor FF"
-}
 if {$mode ni {func shift}} {
   check_fail "mode $mode is neither func nor shift"
 }
-if {![file readable $sdc]} {
-  check_fail "cannot read $sdc"
-}
 
 # NETLISTS AND PARASITICS
-set tiles [open_hierarchy $corner $::env(TOP_NETLIST) $::env(TILE_NETLIST)]
-read_hierarchy_parasitics $tiles $::env(TOP_SPEF) $::env(TILE_SPEFS)
+set tiles [open_flat $corner $sdc]
 
 # CONSTRAINTS
 # Port budgets count from the mean arrival of the built tree, as in sign-off.

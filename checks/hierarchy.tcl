@@ -103,3 +103,16 @@ proc hierarchy_group {name} {
   }
   return top
 }
+
+# open_flat CORNER SDC: both levels' netlists and parasitics at CORNER, after checking the corner and SDC; returns the tile copies
+proc open_flat {corner sdc} {
+  if {$corner ni {SS FF}} {
+    check_fail "corner $corner is neither SS nor FF"
+  }
+  if {![file readable $sdc]} {
+    check_fail "cannot read $sdc"
+  }
+  set tiles [open_hierarchy $corner $::env(TOP_NETLIST) $::env(TILE_NETLIST)]
+  read_hierarchy_parasitics $tiles $::env(TOP_SPEF) $::env(TILE_SPEFS)
+  return $tiles
+}

@@ -7,16 +7,8 @@ set sdc $::env(SDC)
 set reports $::env(REPORTS)
 file mkdir $reports
 
-if {$corner ni {SS FF}} {
-  check_fail "corner $corner is neither SS nor FF"
-}
-if {![file readable $sdc]} {
-  check_fail "cannot read $sdc"
-}
-
 # NETLISTS, PARASITICS AND CONSTRAINTS
-set tiles [open_hierarchy $corner $::env(TOP_NETLIST) $::env(TILE_NETLIST)]
-read_hierarchy_parasitics $tiles $::env(TOP_SPEF) $::env(TILE_SPEFS)
+set tiles [open_flat $corner $sdc]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
