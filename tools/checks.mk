@@ -48,12 +48,19 @@ check-timing: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHE
 	exit $$failed
 
 # POWER OF THE WORKLOAD
+# TT gives the table that the IR runs read. SS is reported beside it, in a folder of its own.
 check-power: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF) $(CHECKS)/workload/window.txt
-	@mkdir -p $(CHECKS)/power
-	@CORNER=TT CLOCK_TREE=$(CHECK_CLOCK_TREE) SRAM_MW=$(CHECK_SRAM_MW) $(CHECK_HIERARCHY) ACTIVITY_SCRIPT=tools/workload_activity.tcl \
-	WINDOW_DIR=$(CHECKS)/workload SCOPE=hash_tb/dut REPORTS=$(CHECKS)/power POWER_TABLE=$(CHECKS)/power/instances.tsv \
-	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/power.tcl > $(CHECKS)/power/power.log 2>&1; status=$$?; \
-	sed -n '/^group /,/^SRAMs at /p' $(CHECKS)/power/power.log; $(call check_verdict,$(CHECKS)/power/power.log)
+	@mkdir -p $(CHECKS)/power/SS
+	@failed=0; \
+	for corner in TT SS; do \
+	  out=$(CHECKS)/power; [ $$corner = TT ] || out=$(CHECKS)/power/$$corner; \
+	  ( CORNER=$$corner CLOCK_TREE=$(CHECK_CLOCK_TREE) SRAM_MW=$(CHECK_SRAM_MW) $(CHECK_HIERARCHY) \
+	    ACTIVITY_SCRIPT=tools/workload_activity.tcl WINDOW_DIR=$(CHECKS)/workload SCOPE=hash_tb/dut REPORTS=$$out \
+	    POWER_TABLE=$$out/instances.tsv \
+	    $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/power.tcl > $$out/power.log 2>&1; status=$$?; \
+	    sed -n '/^group /,/^SRAMs at /p' $$out/power.log; $(call check_verdict,$$out/power.log) ) || failed=1; \
+	done; \
+	exit $$failed
 
 # IR DROP OF EACH LEVEL
 # Both take every instance's power from the workload's table.
