@@ -54,7 +54,7 @@
    "+test=config",
    "+test=config +seed=5",
    "+test=reset",
-   "+test=reset +seed=6",
+   "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
    "+test=review"
   ],
   "timescale": "1ns/1ps"

@@ -148,6 +148,7 @@ module hash_tb;
     pending_pass_t pass_queue [$];
     config_write_t config_queue [$];
     slot_t by_tag [logic [15:0]];
+    late_grant_t newest_late;
 
     // throughput window
     int window_from;
@@ -170,6 +171,7 @@ module hash_tb;
       window_count = 0;
       window_start_ns = 0.0;
       window_end_ns = 0.0;
+      newest_late.cycle = -1;
       for (int stage = 0; stage < STAGES; stage++) begin
         drive[stage] = '0;
         tag_count[stage] = 0;
@@ -259,6 +261,7 @@ module hash_tb;
       if (cycle == window_from - 1) window_start_ns = $realtime;
       if (cycle == window_to - 1) window_end_ns = $realtime;
       foreach (model.late_grants[entry]) begin
+        newest_late = model.late_grants[entry];
         if (rng.chance(mix.pass_early)) begin
           queue_pass(model.late_grants[entry].stage, model.late_grants[entry].index, model.late_grants[entry].tag,
                      cycle + 1);
@@ -308,8 +311,7 @@ module hash_tb;
     endfunction
 
     function logic [15:0] broken_tag(int stage);
-      tag_count[stage]++;
-      return {2'(stage), 1'b1, 13'(tag_count[stage])};
+      return new_tag(stage) | 16'h2000;
     endfunction
 
     function int pick_profile(int beats);
@@ -451,14 +453,30 @@ module hash_tb;
     endfunction
 
     // No new work; a pending CONTINUE is still sent.
+    // A function call in a conditional expression is evaluated in Verilator even
+    // when the other arm is taken, so calls that draw random numbers stay in if
+    // statements.
     function void idle_beats();
       for (int stage = 0; stage < STAGES; stage++) begin
         drive[stage] = '0;
-        if (continue_due[stage]) begin
-          continue_due[stage] = 0;
-          drive[stage] = continue_beat(continue_key[stage]);
-        end
+        if (continue_due[stage]) drive[stage] = continue_of(stage);
       end
+    endfunction
+
+    function void split_key_beats();
+      for (int stage = 0; stage < STAGES; stage++) drive[stage] = lookup_beat(stage, 2, pick_profile(2));
+    endfunction
+
+    function void continue_beats();
+      for (int stage = 0; stage < STAGES; stage++) drive[stage] = continue_of(stage);
+    endfunction
+
+    // Every port busy, every stage sending its second passes.
+    function void set_traffic(int idle, int two_beat);
+      mix.ports = 4'b1111;
+      mix.passes_on = 4'b1111;
+      mix.idle = idle;
+      mix.two_beat = two_beat;
     endfunction
 
     // Refused or dropped split keys leave no CONTINUE to send.
@@ -549,6 +567,13 @@ module hash_tb;
       return 1;
     endfunction
 
+    function slot_t slot_of(logic [15:0] tag);
+      slot_t none;
+      none.outcome = OUT_NONE;
+      if (by_tag.exists(tag)) return by_tag[tag];
+      return none;
+    endfunction
+
     function int late_index_tag(int stage, int index);
       foreach (pass_queue[entry])
         if (pass_queue[entry].stage == stage && pass_queue[entry].index == index) return int'(pass_queue[entry].tag);
@@ -559,6 +584,7 @@ module hash_tb;
   hash_bench bench;
   string test;
   int seed;
+  int reset_cycles;                 // the minimum, or a shorter reset from +reset_cycles
 
   // CLOCK
   initial begin
@@ -623,16 +649,17 @@ module hash_tb;
     bench.mix.config_rate = saved_rate;
   endtask
 
-  // Runs the current traffic until the reset is over and ready is back.
-  task automatic wait_ready();
+  // Runs the current traffic until the reset is over and ready is back, then
+  // queues the profile writes that the reset undid.
+  task automatic resume_after_reset();
     while (!bench.ready_again()) traffic(1);
+    bench.queue_after_reset();
   endtask
 
   task automatic reset_with_traffic(int length);
     bench.reset_left = length;
     traffic(length);
-    wait_ready();
-    bench.queue_after_reset();
+    resume_after_reset();
   endtask
 
   // Late lookups with every stage's passes held back, until no stage has a
@@ -648,6 +675,27 @@ module hash_tb;
     idle(reset_length + 4);
   endtask
 
+  // Profiles 0 to 7 take one-beat keys and 8 to 15 two-beat keys.
+  task automatic start_with_profiles(int reset_length);
+    start_bench(reset_length);
+    bench.queue_profiles(2, 0);
+    drain_config();
+  endtask
+
+  task automatic wind_down(int traffic_cycles, int idle_cycles);
+    bench.mix.idle = 100;
+    traffic(traffic_cycles);
+    idle(idle_cycles);
+  endtask
+
+  // Second passes held back so far, sent with no new keys.
+  task automatic send_held_passes(int limit);
+    bench.mix.idle = 100;
+    bench.mix.passes_on = 4'b1111;
+    for (int guard = 0; guard < limit && bench.pass_queue.size() > 0; guard++) traffic(1);
+    idle(30);
+  endtask
+
   // Scan shifting with noise on every input leaves the complex in an unknown
   // state; CONFIG beats among the noise may write the profiles.
   task automatic scan_noise(int cycles);
@@ -661,6 +709,13 @@ module hash_tb;
     scan_en = 1'b0;
     scan_in = '0;
     bench.forget_continues();
+  endtask
+
+  // A second pass from one stage, then time for its response.
+  task automatic send_pass(int stage, int index, logic [15:0] tag);
+    bench.drive[stage] = bench.pass_beat(index, tag);
+    step();
+    idle(20);
   endtask
 
   // Every stage looks up one profile in two cycles in a row, so that engines 0
@@ -684,8 +739,7 @@ module hash_tb;
       engines = '0;
       for (int entry = 0; entry < 2 * STAGES; entry++) begin
         slot_t slot;
-        if (!bench.by_tag.exists(tags[profile][entry])) continue;
-        slot = bench.by_tag[tags[profile][entry]];
+        slot = bench.slot_of(tags[profile][entry]);
         if (slot.outcome == OUT_HIT && slot.out.data == '0 && slot.engine >= 0) engines[slot.engine] = 1'b1;
       end
       bench.require(engines == '1, $sformatf("profile %0d cleared by the reset at every engine", profile));
@@ -708,8 +762,8 @@ module hash_tb;
     tag = bench.drive[0].tag;
     step();
     idle(30);
-    bench.require(bench.by_tag.exists(tag) && bench.by_tag[tag].outcome == OUT_HIT && bench.by_tag[tag].engine == 0 &&
-                  bench.by_tag[tag].delay == 1, "a start on engine 0 delayed for the arrival mask");
+    bench.require(bench.slot_of(tag).outcome == OUT_HIT && bench.slot_of(tag).engine == 0 && bench.slot_of(tag).delay == 1,
+                  "a start on engine 0 delayed for the arrival mask");
   endtask
 
   // TESTS
@@ -744,14 +798,12 @@ module hash_tb;
     delayed_start(15);
 
     // minimum reset, then lookups on every profile
-    start_bench(2);
+    start_bench(reset_cycles);
     cleared_profile_lookups();
   endtask
 
   task automatic test_two_beat();
-    start_bench(3);
-    bench.queue_profiles(2, 0);
-    drain_config();
+    start_with_profiles(3);
 
     // Two-beat keys in step on every port match the engines' capacity
     // exactly, so every one of them meets its slot.
@@ -774,9 +826,7 @@ module hash_tb;
     traffic(500);
     bench.mix.two_beat = 100;
     traffic(200);
-    bench.mix.idle = 100;
-    traffic(200);
-    idle(40);
+    wind_down(200, 40);
     bench.require(bench.model.count_late > 0, "late two-beat grants");
     bench.require(bench.model.count_no_engine + bench.model.count_no_context > 0, "two-beat keys with no grant");
     bench.require(bench.model.count_room_two_beat > 0, "queue room refusing a two-beat key");
@@ -787,13 +837,8 @@ module hash_tb;
   endtask
 
   task automatic test_mixed();
-    start_bench(2);
-    bench.queue_profiles(2, 0);
-    drain_config();
-    bench.mix.ports = 4'b1111;
-    bench.mix.passes_on = 4'b1111;
-    bench.mix.idle = 15;
-    bench.mix.two_beat = 45;
+    start_with_profiles(reset_cycles);
+    bench.set_traffic(15, 45);
     bench.mix.mismatch = 5;
     bench.mix.broken = 3;
     bench.mix.stray = 10;
@@ -806,9 +851,7 @@ module hash_tb;
     bench.mix.idle = 0;
     bench.mix.two_beat = 70;
     traffic(600);
-    bench.mix.idle = 100;
-    traffic(150);
-    idle(40);
+    wind_down(150, 40);
     bench.require(bench.model.count_hit > 0 && bench.model.count_late > 0, "hits and late grants");
     bench.require(bench.model.count_delayed > 0, "a start delayed for the arrival mask");
     bench.require(bench.model.count_key_error > 0, "key-length errors");
@@ -820,15 +863,10 @@ module hash_tb;
   task automatic test_recirc();
     int aged_before;
     int pass_hits_before;
-    start_bench(2);
-    bench.queue_profiles(2, 0);
-    drain_config();
+    start_with_profiles(reset_cycles);
 
     // every kind of second pass
-    bench.mix.ports = 4'b1111;
-    bench.mix.passes_on = 4'b1111;
-    bench.mix.idle = 0;
-    bench.mix.two_beat = 85;
+    bench.set_traffic(0, 85);
     bench.mix.pass = 100;
     bench.mix.pass_early = 100;
     bench.mix.pass_slot = 0;
@@ -862,9 +900,7 @@ module hash_tb;
       step();
       traffic(4);
     end
-    bench.mix.ports = 4'b1111;
-    bench.mix.passes_on = 4'b1111;
-    bench.mix.two_beat = 70;
+    bench.set_traffic(0, 70);
     bench.mix.pass_early = 20;
     bench.mix.pass_slot = 100;
     bench.mix.bad_pass = 10;
@@ -896,9 +932,7 @@ module hash_tb;
     bench.mix.idle = 0;
     bench.mix.pass_early = 30;
     traffic(200);
-    bench.mix.idle = 100;
-    traffic(100);
-    idle(30);
+    wind_down(100, 30);
 
     // Every context of every stage is taken and freed by its second pass,
     // then taken again. With no tick in between, all start from age 0.
@@ -930,10 +964,7 @@ module hash_tb;
     drain_config();
     traffic(8 * 64 + 100);
     bench.require(bench.model.count_aged_out >= aged_before + STAGES * CONTEXTS, "every context aged out");
-    bench.mix.idle = 100;
-    bench.mix.passes_on = 4'b1111;
-    for (int guard = 0; guard < 1500 && bench.pass_queue.size() > 0; guard++) traffic(1);
-    idle(30);
+    send_held_passes(1500);
     bench.require(bench.model.count_pass_hit > 0, "second pass finding its context filled");
     bench.require(bench.model.count_pass_waiting > 0, "second pass finding its context waiting");
     bench.require(bench.model.count_pass_free > 0, "second pass finding its context free");
@@ -942,14 +973,10 @@ module hash_tb;
   endtask
 
   task automatic test_config();
-    start_bench(2);
-    bench.queue_profiles(2, 0);
-    drain_config();
+    start_with_profiles(reset_cycles);
 
     // writes to profiles in use at full load
-    bench.mix.ports = 4'b1111;
-    bench.mix.passes_on = 4'b1111;
-    bench.mix.idle = 0;
+    bench.set_traffic(0, 0);
     bench.mix.pass = 100;
     bench.mix.pass_delay = 20;
     bench.mix.mismatch = 10;
@@ -965,9 +992,7 @@ module hash_tb;
       traffic(110);
     end
     drain_config();
-    bench.mix.idle = 100;
-    traffic(80);
-    idle(30);
+    wind_down(80, 30);
     bench.require(bench.model.count_config > 100, "configuration writes under load");
     bench.require(bench.model.count_config_refused > 0, "CONFIG beats on stages 1 to 3");
     bench.require(bench.model.count_config_ignored > 0, "writes to unused addresses");
@@ -976,29 +1001,30 @@ module hash_tb;
     bench.require(bench.model.count_hit > 1000, "lookups completed");
   endtask
 
-  // Around a two-cycle reset in cycles R and R+1: split keys accepted in R-1
-  // and R+1, one refused in the last cycle of low ready, and new work in the
-  // first cycle of high ready.
+  // Around a reset from cycle R: split keys accepted in R-1 and R+1, one
+  // refused in the last cycle of low ready, and new work in the first cycle of
+  // high ready.
   task automatic reset_around_keys();
     int ready_cycle;
     bench.idle_beats();
     step();
-    for (int stage = 0; stage < STAGES; stage++)
-      bench.drive[stage] = bench.lookup_beat(stage, 2, bench.pick_profile(2));
+    bench.split_key_beats();
     step();
-    bench.reset_left = 2;
-    ready_cycle = bench.cycle + 4;
-    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_of(stage);
+    bench.reset_left = reset_cycles;
+    ready_cycle = bench.cycle + reset_cycles + 2;
+    bench.continue_beats();
     step();
-    for (int stage = 0; stage < STAGES; stage++)
-      bench.drive[stage] = bench.lookup_beat(stage, 2, bench.pick_profile(2));
+    bench.split_key_beats();
     step();
-    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_of(stage);
+    bench.continue_beats();
     step();
     bench.queue_after_reset();
-    bench.drive[0] = bench.lookup_beat(0, 2, 8);
-    bench.drive[1] = bench.lookup_beat(1, 2, 9);
-    step();
+    while (bench.cycle < ready_cycle - 1) idle(1);
+    if (bench.cycle < ready_cycle) begin
+      bench.drive[0] = bench.lookup_beat(0, 2, 8);
+      bench.drive[1] = bench.lookup_beat(1, 2, 9);
+      step();
+    end
     bench.drive[0] = bench.continue_of(0);
     bench.drive[1] = bench.continue_of(1);
     bench.drive[2] = bench.lookup_beat(2, 1, 0);
@@ -1007,18 +1033,40 @@ module hash_tb;
     step();
   endtask
 
+  // A late result that arrives in cycle R + 2 of a reset from cycle R is still
+  // in its tile's output register in the tile's first reset cycle. Its second
+  // pass, sent in the first cycle of high ready, must find the context free.
+  task automatic reset_at_late_arrival();
+    late_grant_t late;
+    bench.mix.passes_on = 4'b0000;
+    bench.newest_late.cycle = -1;
+    for (int guard = 0; guard < 500 && bench.newest_late.cycle < 0; guard++) traffic(1);
+    late = bench.newest_late;
+    bench.require(late.cycle >= 0, "a late grant ahead of the reset");
+    if (late.cycle < 0) return;
+    while (bench.cycle < late.arrival - 2) traffic(1);
+    bench.reset_left = reset_cycles;
+    traffic(reset_cycles);
+    while (!bench.ready_again()) idle(1);
+    bench.queue_after_reset();
+    $display("held pass: stage %0d context %0d issued in cycle %0d", late.stage, late.index, bench.cycle);
+    send_pass(late.stage, late.index, late.tag);
+    bench.require(bench.slot_of(late.tag).outcome == OUT_PASS_FREE, "late result dropped in its tile by a reset");
+  endtask
+
   task automatic test_reset();
     int pass_free_before;
     // from the noise left by scan shifting
     scan_noise(40);
-    start_bench(2);
-    bench.queue_profiles(2, 0);
-    drain_config();
+    start_with_profiles(reset_cycles);
 
-    // contexts outstanding, then a minimum reset in mid-traffic
+    // late result in flight at a minimum reset
     bench.mix.ports = 4'b1111;
     bench.mix.idle = 0;
     bench.mix.two_beat = 70;
+    reset_at_late_arrival();
+
+    // contexts outstanding, then a minimum reset in mid-traffic
     bench.mix.pass = 100;
     bench.mix.pass_delay = 10;
     traffic(200);
@@ -1031,7 +1079,7 @@ module hash_tb;
     // stale second passes after a second reset
     bench.mix.passes_on = 4'b0000;
     traffic(60);
-    reset_with_traffic(2);
+    reset_with_traffic(reset_cycles);
     traffic(100);
     bench.mix.passes_on = 4'b1111;
     traffic(150);
@@ -1042,14 +1090,11 @@ module hash_tb;
     fill_contexts();
     idle(SLOT_DELAY + 12);
     pass_free_before = bench.model.count_pass_free;
-    bench.reset_left = 2;
-    idle(2);
+    bench.reset_left = reset_cycles;
+    idle(reset_cycles);
     while (!bench.ready_again()) idle(1);
     bench.queue_after_reset();
-    bench.mix.idle = 100;
-    bench.mix.passes_on = 4'b1111;
-    for (int guard = 0; guard < 1000 && bench.pass_queue.size() > 0; guard++) traffic(1);
-    idle(30);
+    send_held_passes(1000);
     bench.require(bench.model.count_pass_free >= pass_free_before + STAGES * CONTEXTS,
                   "every held context freed by a reset");
     bench.mix.idle = 0;
@@ -1064,14 +1109,13 @@ module hash_tb;
       bench.mix.idle = bench.rng.range(0, 40);
       bench.mix.config_rate = 30;
       traffic(bench.rng.range(40, 160));
-      bench.reset_left = bench.rng.chance(70) ? 2 : bench.rng.range(3, 6);
+      bench.reset_left = bench.rng.chance(70) ? reset_cycles : bench.rng.range(3, 6);
       traffic(bench.rng.range(1, 6));
       if (bench.rng.chance(40)) begin
-        bench.reset_left = 2;
+        bench.reset_left = reset_cycles;
         traffic(bench.rng.range(1, 4));
       end
-      wait_ready();
-      bench.queue_after_reset();
+      resume_after_reset();
       traffic(8);
     end
     bench.mix.idle = 100;
@@ -1092,9 +1136,7 @@ module hash_tb;
     int new_holder;
     int stray_before;
     int misses_before;
-    start_bench(2);
-    bench.queue_profiles(2, 0);
-    drain_config();
+    start_with_profiles(reset_cycles);
     idle(30);
 
     // c: two-beat keys on an idle complex arrive in cycle 13, meet slot 17
@@ -1105,8 +1147,8 @@ module hash_tb;
     step();
     idle(40);
     for (int stage = 0; stage < STAGES; stage++)
-      bench.require(bench.by_tag.exists(tags[stage]) && bench.by_tag[tags[stage]].outcome == OUT_HIT &&
-                    bench.by_tag[tags[stage]].arrival == bench.by_tag[tags[stage]].issue + 13,
+      bench.require(bench.slot_of(tags[stage]).outcome == OUT_HIT &&
+                    bench.slot_of(tags[stage]).arrival == bench.slot_of(tags[stage]).issue + 13,
                     "two-beat key on an idle complex");
 
     // R1: a two-beat key then a one-beat key of one stage on idle engines
@@ -1119,9 +1161,8 @@ module hash_tb;
     tags[1] = bench.drive[0].tag;
     step();
     idle(40);
-    bench.require(bench.by_tag.exists(tags[1]) && bench.by_tag[tags[1]].outcome == OUT_HIT &&
-                  bench.by_tag[tags[1]].delay == 1 &&
-                  bench.by_tag[tags[0]].arrival + 1 == bench.by_tag[tags[1]].arrival, "arrival mask delaying a start");
+    bench.require(bench.slot_of(tags[1]).outcome == OUT_HIT && bench.slot_of(tags[1]).delay == 1 &&
+                  bench.slot_of(tags[0]).arrival + 1 == bench.slot_of(tags[1]).arrival, "arrival mask delaying a start");
 
     // R2: one-beat keys at peak, every result exact and in time
     bench.mix.ports = 4'b1111;
@@ -1194,30 +1235,22 @@ module hash_tb;
     bench.pass_queue.delete();
     bench.require(held_tag >= 0 && new_holder >= 0 && held_tag != new_holder,
                   "context 5 of stage 0 held before and after a reset");
-    bench.drive[0] = bench.pass_beat(5, 16'(held_tag));
-    step();
-    idle(20);
-    bench.require(bench.by_tag.exists(16'(held_tag)) && bench.by_tag[16'(held_tag)].outcome == OUT_PASS_OTHER_TAG,
-                  "stale pass refused");
-    bench.drive[0] = bench.pass_beat(5, 16'(new_holder));
-    step();
-    idle(20);
-    bench.require(bench.by_tag.exists(16'(new_holder)) && bench.by_tag[16'(new_holder)].outcome == OUT_PASS_HIT,
-                  "new holder served");
-    bench.drive[0] = bench.pass_beat(5, 16'(new_holder));
-    step();
-    idle(20);
-    bench.require(bench.by_tag[16'(new_holder)].outcome == OUT_PASS_FREE, "new holder refused once served");
+    send_pass(0, 5, 16'(held_tag));
+    bench.require(bench.slot_of(16'(held_tag)).outcome == OUT_PASS_OTHER_TAG, "stale pass refused");
+    send_pass(0, 5, 16'(new_holder));
+    bench.require(bench.slot_of(16'(new_holder)).outcome == OUT_PASS_HIT, "new holder served");
+    send_pass(0, 5, 16'(new_holder));
+    bench.require(bench.slot_of(16'(new_holder)).outcome == OUT_PASS_FREE, "new holder refused once served");
 
     // b and R6: after scan noise and a minimum reset, the CONTINUE of a key
     // whose first beat was refused is discarded, and nothing else comes out
     scan_noise(30);
-    bench.reset_left = 2;
-    idle(3);
+    bench.reset_left = reset_cycles;
+    idle(reset_cycles + 1);
     for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.lookup_beat(stage, 2, 8 + stage);
     step();
     stray_before = bench.model.count_stray_continue;
-    for (int stage = 0; stage < STAGES; stage++) bench.drive[stage] = bench.continue_of(stage);
+    bench.continue_beats();
     step();
     bench.require(bench.model.count_stray_continue == stray_before + STAGES, "CONTINUE after a reset discarded");
     bench.queue_after_reset();
@@ -1226,25 +1259,14 @@ module hash_tb;
     bench.mix.two_beat = 50;
     bench.mix.passes_on = 4'b1111;
     traffic(150);
-    bench.mix.idle = 100;
-    traffic(60);
-    idle(30);
+    wind_down(60, 30);
   endtask
 
   // Four-state reset check: no control output may be unknown after reset.
   task automatic test_xcheck();
-    int reset_length;
-    reset_length = 2;
-    void'($value$plusargs("reset_cycles=%d", reset_length));
     bench.xcheck_from = 2;
-    if (reset_length > 0) start_bench(reset_length);
-    else idle(6);
-    bench.queue_profiles(2, 0);
-    drain_config();
-    bench.mix.ports = 4'b1111;
-    bench.mix.passes_on = 4'b1111;
-    bench.mix.idle = 10;
-    bench.mix.two_beat = 50;
+    start_with_profiles(reset_cycles);
+    bench.set_traffic(10, 50);
     bench.mix.pass = 100;
     bench.mix.pass_delay = 10;
     traffic(150);
@@ -1264,6 +1286,8 @@ module hash_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    reset_cycles = 2;
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
     bench = new(seed * 7919 + test.len());
     bench.model.trace = $test$plusargs("trace");
     $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
