@@ -13,13 +13,17 @@ BENCH_TB := $(shell cat tb/bench.f)
 BENCH_BIN := $(BENCH_BUILD)/obj/Vhash_tb
 
 # One entry a run, with commas for the spaces between plusargs. The design's
-# bench entry lists the same runs.
+# bench entry lists the same runs. The second reset run starts from random
+# register contents.
 BENCH_RUNS := test=workload test=two_beat test=two_beat,seed=2 test=mixed test=mixed,seed=3 test=recirc \
-  test=recirc,seed=4 test=config test=config,seed=5 test=reset test=reset,seed=6 test=review
+  test=recirc,seed=4 test=config test=config,seed=5 test=reset \
+  test=reset,seed=6,verilator+rand+reset+2,verilator+seed+6 test=review
 
 XCHECK_ARGS ?=
+XCHECK_RANDOM_SEEDS ?= 1 2 3
+RESET_SHORT_CYCLES ?= 1
 
-.PHONY: bench bench-build xcheck
+.PHONY: bench bench-build xcheck reset-length
 
 # BENCH IN VERILATOR
 bench-build: $(BENCH_BIN)
@@ -54,17 +58,46 @@ bench: $(BENCH_BIN)
 	exit $$status
 
 # FOUR-STATE RESET CHECK IN POPPY
-# XCHECK_ARGS=+reset_cycles=N shortens the reset, and 0 leaves it out.
+# XCHECK_ARGS=+reset_cycles=N shortens the reset, and 0 leaves it out. The reset run then starts
+# from random register contents in the complex, once for each seed.
+POPPY_SIM := $(POPPY) sim --top hash_tb --threads 1 --build-threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/poppy \
+  --timescale 1ns/1ps $(BENCH_MODELS) $(BENCH_RTL) -f tb/bench.f +period_ns=$(BENCH_PERIOD_NS)
+
 xcheck: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	@mkdir -p $(BENCH_BUILD)/poppy
-	@$(POPPY) sim --top hash_tb --threads 1 --build-threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/poppy \
-	  --timescale 1ns/1ps $(BENCH_MODELS) $(BENCH_RTL) -f tb/bench.f +test=xcheck $(XCHECK_ARGS) \
-	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/xcheck.log 2>&1; status=$$?; \
-	last=$$(grep -v '^- ' $(BENCH_BUILD)/xcheck.log | tail -n 1); \
-	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS xcheck"; \
+	@status=0; \
+	for run in xcheck $(addprefix random:,$(XCHECK_RANDOM_SEEDS)); do \
+	  log=$(BENCH_BUILD)/$$run.log; \
+	  case $$run in \
+	    xcheck) $(POPPY_SIM) +test=xcheck $(XCHECK_ARGS) > $$log 2>&1 ;; \
+	    *) $(POPPY_SIM) +test=reset --two-state=$$run --two-state-module hash_complex > $$log 2>&1 ;; \
+	  esac; \
+	  code=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS $$run"; \
+	  else \
+	    grep -m 10 -e UNKNOWN -e MISMATCH -e Error $$log; \
+	    echo "FAIL $$run (see $$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# RESET SHORTER THAN THE MINIMUM
+# A one-cycle reset lets a late result that a tile still holds in the second reset cycle fill its
+# context again, so the held pass of the reset run must be answered with that old result. The
+# target passes only when the first mismatch of the run is that answer.
+reset-length: $(BENCH_BIN)
+	@log=$(BENCH_BUILD)/reset-length.log; \
+	$(BENCH_BIN) +test=reset +reset_cycles=$(RESET_SHORT_CYCLES) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	held=$$(sed -n 's/^held pass: stage \([0-9]*\) context [0-9]* issued in cycle \([0-9]*\)$$/stage \1 (OUT_PASS_FREE, issued \2,/p' $$log); \
+	first=$$(grep -m 1 -A 6 '^MISMATCH' $$log); \
+	if [ -n "$$held" ] && echo "$$first" | head -n 1 | grep -q -F "$$held" \
+	  && echo "$$first" | grep -q 'miss    expected 1 got 0' && ! grep -q '^BENCH PASS' $$log; then \
+	  echo "$$first" | head -n 1; \
+	  echo "PASS reset-length: a $(RESET_SHORT_CYCLES)-cycle reset returns a result from before it"; \
 	else \
-	  grep -m 10 -e UNKNOWN -e MISMATCH -e Error $(BENCH_BUILD)/xcheck.log; \
-	  echo "FAIL xcheck (see $(BENCH_BUILD)/xcheck.log)"; exit 1; \
+	  [ -z "$$first" ] || echo "$$first" | head -n 1; \
+	  echo "FAIL reset-length: no old result at the held pass with a $(RESET_SHORT_CYCLES)-cycle reset (see $$log)"; exit 1; \
 	fi
 
 # WORKLOAD ACTIVITY DUMP
