@@ -169,8 +169,25 @@ arrival mask, sets the configuration registers to their reset values, and
 clears the profile table's lane enables and key-length bits in every tile.
 Seeds and group sizes are kept. SRAM contents are not cleared, and no word is
 returned before it is written again. The port priority rotation starts again
-(see Choice). A reset also drops every result in the tiles and on the return
-path, so no result computed before the reset reaches a bank.
+(see Choice). A reset also drops every result that arrives in cycle R+1 or
+later from a request accepted before the reset, in the tiles and on the return
+path, so no such result reaches a bank or fills a context.
+
+The minimum of 2 cycles comes from the reset registers. The top registers
+``rst_n`` once and each tile registers it again, so the top's logic is cleared
+at the ends of cycles R+1 to R+n and the tiles' at the ends of cycles R+2 to
+R+n+1. The top must still be in reset in cycle R+2, for two reasons:
+
+- In cycle R+2 a tile's output register still holds a result from before the
+  reset, since the tile is first cleared at the end of that cycle. The return
+  path must drop it.
+- A beat accepted in cycle R+1, while ``sN_req_ready`` is still high, is
+  reserved in cycle R+2. It must meet a reservation unit that is still in
+  reset, because the port order starts again in cycle R+3.
+
+With a one-cycle reset, a late result held there fills its context again
+after the reset freed it, and a second pass with the packet's old tag gets the
+old result.
 
 The complex has one clock and one reset, so there is no reset of a part of
 the complex alone.

@@ -468,16 +468,26 @@ have no reset.
 
 The minimum reset length is 2 cycles. With ``rst_n`` low in cycles R to
 R + n - 1, the top's registers are cleared at the ends of cycles R + 1 to
-R + n and the tiles' at the ends of R + 2 to R + n + 1. During cycle R + 2 a
-tile's output register can still hold a result from before the reset, because
-the tile is first cleared at the end of that cycle. The top must be cleared at
-the end of R + 2 as well, or its band register would take that result and
-write it to a bank in R + 3. That needs n >= 2. With two cycles the two levels
-are in reset together in cycle R + 2, and nothing from before the reset
-reaches a bank after it. The requests in flight are cleared the same way,
-since every beat inside a tile is cleared at the end of R + 2. The port
-behaviour around a reset is given in the interface specification, section
-Ready and reset.
+R + n and the tiles' at the ends of R + 2 to R + n + 1. The top must be
+cleared at the end of R + 2 as well, for two reasons:
+
+- During cycle R + 2 a tile's output register can still hold a result from
+  before the reset, because the tile is first cleared at the end of that
+  cycle. Otherwise the top's band register would take that result and write
+  it to a bank in R + 3. A late result would also fill its context again, so
+  that a second pass with the old tag gets the old result.
+- Ready falls only in R + 2, so a port can accept a beat in R + 1. The
+  reservation unit sees it in R + 2 and drops it only while in reset.
+  Otherwise it grants the beat under the port order from before the reset,
+  which starts again in R + 3, and the arrival masks no longer match their
+  stages.
+
+That needs n >= 2. With two cycles the two levels are in reset together in
+cycle R + 2, and nothing from before the reset reaches a bank after it. The
+requests in flight are cleared the same way, since every beat inside a tile
+is cleared at the end of R + 2. Run checks-13 shows both faults with a
+one-cycle reset. The port behaviour around a reset is given in the interface
+specification, section Ready and reset.
 
 Scan
 ----
