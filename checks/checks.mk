@@ -105,15 +105,16 @@ flow-gate:
 	exit $$status
 
 # FORMAL PROOFS
-# The mutant port is written from the RTL into the build folder, so that no mutated copy is
-# kept. Each run's result is compared with the one it must give: a proof must pass, and a run that must
+# The mutants and the wide decoder are written from the RTL into the build folder, so that no
+# mutated copy is kept. Each run's result is compared with the one it must give: a proof must pass, and a run that must
 # find a counterexample passes only on the expected assertion. A time-out, an unknown result,
 # an error or a log without a verdict fails either way.
 SBY ?= sby
 FORMAL := $(BUILD)/formal
-FORMAL_WALL ?= 420  # outer limit in seconds, above each task's own time-out
+FORMAL_WALL ?= 720  # outer limit in seconds, above each task's own time-out
 
-.PHONY: formal formal-room formal-tight formal-scan-low formal-scan-free
+.PHONY: formal formal-room formal-tight formal-scan-low formal-scan-free formal-calendar formal-calendar-open
+.PHONY: formal-profile-path formal-profile-wide formal-profile-table formal-profile-open
 
 $(FORMAL)/hash_port_mutant.sv: rtl/hash_port.sv
 	@mkdir -p $(@D)
@@ -122,6 +123,35 @@ $(FORMAL)/hash_port_mutant.sv: rtl/hash_port.sv
 	  echo "FAIL formal: no port mutant, because $< lacks a single 'module hash_port' line or '.enable (accepted)'"; \
 	  exit 1; }
 	@sed -e 's/^module hash_port$$/module hash_port_mutant/' -e "s/\.enable\( *\)(accepted)/.enable\1(1'b1)/" $< > $@
+
+# Context 31 of the calendar with its state gate always open, as the mutant check writes it.
+$(FORMAL)/hash_calendar_mutant.sv: rtl/hash_calendar.sv
+	@mkdir -p $(@D)
+	@rm -f $@
+	@test "$$(grep -c '^module hash_calendar$$' $<)" = 1 && test "$$(grep -c '\.enable *(!rst_n || take\[c\] || fill\[c\]' $<)" = 1 || { \
+	  echo "FAIL formal: no calendar mutant, because $< lacks a single 'module hash_calendar' line or state gate enable"; \
+	  exit 1; }
+	@sed -e 's/^module hash_calendar$$/module hash_calendar_mutant/' \
+	  -e "s/\.enable\( *\)(!rst_n || take\[c\] || fill\[c\]/.enable\1(!((c == 31) ? 1'b0 : rst_n) || take[c] || fill[c]/" $< > $@
+
+# Bit 3 of the field held low in the seed gate of profile 0, lane 4.
+$(FORMAL)/tile_profile_table_mutant.sv: rtl/tile_profile_table.sv
+	@mkdir -p $(@D)
+	@rm -f $@
+	@test "$$(grep -c '^module tile_profile_table #($$' $<)" = 1 && test "$$(grep -c "\.enable *(hit && write_field == 4'(i))" $<)" = 1 || { \
+	  echo "FAIL formal: no profile table mutant, because $< lacks a single 'module tile_profile_table' line or seed gate enable"; \
+	  exit 1; }
+	@sed -e 's/^module tile_profile_table #($$/module tile_profile_table_mutant #(/' \
+	  -e "s/\.enable\( *\)(hit && write_field == 4'(i))/.enable\1(hit \&\& ((p == 0 \&\& i == 4) ? {1'b0, write_field[2:0]} : write_field) == 4'(i))/" $< > $@
+
+# Bad input: a decoder that passes every field from 8 to 15 as a profile write.
+$(FORMAL)/hash_config_wide.sv: rtl/hash_config.sv
+	@mkdir -p $(@D)
+	@rm -f $@
+	@test "$$(grep -c "(field == 4'd8) | (field == 4'd9)" $<)" = 1 || { \
+	  echo "FAIL formal: no wide decoder, because $< lacks a single field 8 and 9 term"; \
+	  exit 1; }
+	@sed -e "s/(field == 4'd8) | (field == 4'd9)/(field >= 4'd8)/" $< > $@
 
 # formal_run NAME,SBY FILE,TASK,EXPECTED STATUS,EXPECTED ASSERTION
 define formal_run
@@ -133,10 +163,10 @@ define formal_run
 	failed=$$(sed -n 's/.*summary: *failed assertion \([^ ]*\) at .* step \([0-9]*\)$$/\1 at step \2/p' $(FORMAL)/$(1).log | head -n 1); \
 	case "$(4):$${status:-none}:$$code" in \
 	  PASS:PASS:0) echo "PASS formal $(1): proved, $$seconds s" ;; \
-	  FAIL:FAIL:2) if echo "$$failed" | grep -Eq '$(5)'; then \
-	      echo "PASS formal $(1): counterexample as expected, $$failed, $$seconds s"; \
+	  FAIL:FAIL:2) if printf '%s\n' "$$failed" | grep -Eq '$(5)'; then \
+	      printf '%s\n' "PASS formal $(1): counterexample as expected, $$failed, $$seconds s"; \
 	    else \
-	      echo "FAIL formal $(1): counterexample on another assertion, $${failed:-none named}, $$seconds s"; exit 1; \
+	      printf '%s\n' "FAIL formal $(1): counterexample on another assertion, $${failed:-none named}, $$seconds s"; exit 1; \
 	    fi ;; \
 	  *) echo "FAIL formal $(1): expected $(4), got $${status:-no verdict} (exit $$code), $$seconds s, see $(FORMAL)/$(1).log"; \
 	    exit 1 ;; \
@@ -161,9 +191,33 @@ formal-scan-low: $(FORMAL)/hash_port_mutant.sv
 formal-scan-free: $(FORMAL)/hash_port_mutant.sv
 	$(call formal_run,scan_free,tests/formal/port_pair.sby,free,FAIL,^port_pair\.(key|profile|tag)_equal )
 
+# CONTEXT 31 OF THE CALENDAR AND ITS MUTANT
+formal-calendar: $(FORMAL)/hash_calendar_mutant.sv
+	$(call formal_run,calendar,tests/formal/calendar.sby,proof,PASS)
+
+# Without the rule, a tick while context 31 is free and then a late result for it leave the
+# two copies filled with different ages.
+formal-calendar-open: $(FORMAL)/hash_calendar_mutant.sv
+	$(call formal_run,calendar_open,tests/formal/calendar.sby,open,FAIL,context_entry\[31\]\.context_state)
+
+# PROFILE WRITES FROM THE DECODER TO THE TABLE
+formal-profile-path:
+	$(call formal_run,profile_path,tests/formal/profile.sby,path,PASS)
+
+formal-profile-wide: $(FORMAL)/hash_config_wide.sv
+	$(call formal_run,profile_wide,tests/formal/profile.sby,wide,FAIL,u_rule\.field_decoded)
+
+# PROFILE TABLE AND ITS MUTANT
+formal-profile-table: $(FORMAL)/tile_profile_table_mutant.sv
+	$(call formal_run,profile_table,tests/formal/profile.sby,table,PASS)
+
+# Without the rule, a write of field 12 to profile 0 opens the mutant's lane 4 seed gate.
+formal-profile-open: $(FORMAL)/tile_profile_table_mutant.sv
+	$(call formal_run,profile_open,tests/formal/profile.sby,open,FAIL,entry\[0\]\.profile_state)
+
+# The items run side by side, and every one runs even when another fails.
+FORMAL_ITEMS := room tight scan-low scan-free calendar calendar-open profile-path profile-wide profile-table profile-open
+FORMAL_JOBS ?= 4
+
 formal:
-	@status=0; \
-	for item in room tight scan-low scan-free; do \
-	  $(MAKE) --no-print-directory formal-$$item || status=1; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j $(FORMAL_JOBS) $(addprefix formal-,$(FORMAL_ITEMS))
