@@ -673,7 +673,9 @@ The bumps form a checkerboard at a 50 um pitch, 10 columns by 7 rows
 centred on the die (the first at 35.5, 28.2 um is VDD), 35 of each net,
 with 16 um pads. Sign-off feeds each net at its M9 straps under every pad of
 that net. Each tile copy has two VDD and two VSS bumps over it, at its own
-phase (reported by the power-grid step).
+phase (reported by the power-grid step). The bump map is drawn in
+``doc/bump_map.png`` and tabled in ``doc/bump_map.rst``, both written by
+``make doc-bumps`` from the power-grid step's bump file.
 
 The tile's M5 straps were first 10.8 um apart for each net. The own IR check
 then read 1.63% of VDD inside the tile at the workload's power, against its
@@ -695,9 +697,13 @@ sixteen supply pins of each net a tile.
 
 The own IR check draws a map of each level's drop at the workload's power,
 VDD on the left and VSS on the right, copied to ``doc/ir_top.png`` and
-``doc/ir_tile.png`` by ``make doc-picture`` (run checks-05). Sign-off reads a
-higher drop than these maps near the SRAM row, with its own layer
-resistance (run top-05).
+``doc/ir_tile.png`` by ``make doc-picture`` (run checks-12). Since the locked
+limits no longer add 1.2 mW to each SRAM, sign-off counts each SRAM at its
+Liberty's 5.78 mW and reads 2.07% on VDD and 1.93% on VSS at the north row.
+Of that, 70 to 78% lies in the M8 and M9 mesh between bumps of the net, and
+every crossing down to the SRAMs' pins has its vias (run checks-12). The own
+check, run with the same SRAM power, reads 2.11% and 1.67% there, and 0.96%
+and 0.80% at the specification's 1.2 mW.
 
 First synthesis
 ---------------

@@ -62,7 +62,10 @@ Flat timing across the hierarchy (top and eight tiles with their SPEF)::
 
 The sign-off command's timing groups on the tile with the new constraints
 (``--only timing``): slack 30 of 30, sdc 20 of 20, constrained 19 of 19,
-clocks 10 of 10, exceptions 3 of 3, electrical 13 of 13.
+clocks 10 of 10, exceptions 3 of 3, electrical 13 of 13. On the top, in 1
+hour 40 minutes: slack 36 of 36, sdc 20 of 20, constrained 19 of 19, clocks
+10 of 10, exceptions 3 of 3, electrical 13 of 13, corners 11 of 11 and
+parasitics 3 of 3.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +106,5 @@ own four chains on its own scan ports), so there is no tile-boundary hop.
 Not checked
 -----------
 
-- The top's sign-off timing groups with the new constraints run in the
-  whole sign-off run, not here.
 - Shift timing uses the SS parasitics at FF too, as every flat run does
   (one set of extraction rules).
