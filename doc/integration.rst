@@ -352,18 +352,19 @@ SRAM power
 ~~~~~~~~~~
 
 The specification counts each SRAM macro as 1.2 mW, 28.8 mW for the 24. The
-kit's SRAM Liberty states about 5.8 mW a macro at the workload (run top-07),
-almost five times as much. The own power and IR checks count the
-specification's 1.2 mW. The sign-off command takes the macros' power from
-their Liberty, which is why the top's static-drop check stays open on a row
-of ``signoff/pending`` whose reason begins with ``tool:``.
+kit's SRAM Liberty states 5.78 mW a macro at the workload, 138.8 mW for the
+24 (run checks-12), almost five times as much. The own power and IR checks
+count the specification's 1.2 mW. The sign-off command takes the macros'
+power from their Liberty, which is why the top's static-drop check stays
+open on a row of ``signoff/pending`` whose reason begins with ``tool:``.
 
-In run top-07 the limit file also added 1.2 mW to each macro's Liberty
-power, about 7.0 mW a macro. The worst nodes then lay at the parked-result
-SRAMs along the north edge, 2.46% on ``VDD`` and 2.28% on ``VSS`` against
-the top's 1.8%. Sign-off with the Liberty's power alone has not been run.
-Where the chip has the SRAMs' real power, the drop should be run again
-with it.
+At the Liberty's power, sign-off reads 2.07% on ``VDD`` and 1.93% on
+``VSS`` at the parked-result SRAMs along the north edge, against the top's
+1.8% (run checks-12). Most of it (70 to 78%) lies in the M8 and M9 mesh
+between bumps of the net. At 1.2 mW an SRAM the own check reads 0.96% at the
+top's cells and at most 0.99% summed at a tile copy, 1.23% at 1.25 times the
+workload's power against 3%. Where the chip has the SRAMs' real power, the
+drop should be run again with it.
 
 Routing layers
 --------------
@@ -392,36 +393,45 @@ bumps.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels under ``build/``.
-Each row below is built for the tile and for the top.
+``make views`` builds the hand-off views of both levels from their final
+databases (``make all`` includes it). The tile's stand in
+``build/hash_tile/views/`` and the top's in ``build/hash_complex/views/``.
+Each Liberty file is written in a session with its corner alone, from the
+mode's constraints without the driving cells. ``make views-tile`` and
+``make views-top`` build one level.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Format
-     - Corners or modes
-   * - layout
-     - GDS
-     -
-   * - abstract
-     - LEF
-     -
-   * - timing model
-     - Liberty
-     - SS, TT, FF
-   * - final netlist
-     - Verilog
-     -
-   * - parasitics
-     - SPEF
-     - SS, TT, FF
-   * - constraints
-     - SDC
-     - ``func``, ``shift``
+     - Tile
+     - Top
+   * - layout (GDS)
+     - ``hash_tile.gds``
+     - ``hash_complex.gds``
+   * - abstract (LEF)
+     - ``hash_tile.lef``, M1 to M6 closed but the pin strips, supply pins on M6
+     - ``hash_complex.lef``, M1 to M8 closed but the pin strips, supply pins on M9
+   * - timing model (Liberty)
+     - ``hash_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``hash_complex_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - final netlist (Verilog)
+     - ``hash_tile.v``
+     - ``hash_complex.v``
+   * - parasitics (SPEF)
+     - ``hash_tile_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``hash_complex_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - constraints (SDC)
+     - ``hash_tile.func.sdc``, ``hash_tile.shift.sdc``
+     - ``hash_complex.func.sdc``, ``hash_complex.shift.sdc``
    * - routed database
-     - ODB and DEF
-     -
+     - ``hash_tile.odb``, ``hash_tile.def``
+     - ``hash_complex.odb``, ``hash_complex.def``
+
+The top's SS Liberty agrees with flat timing of the routed top within 3.72 ps
+at every port (``make check-top-liberty``, run checks-11). The SDC copies
+source the port-budget helper that the sign-off command installs, so they
+load only where it is installed.
 
 Known limits
 ------------
