@@ -237,6 +237,56 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
      - 
      - 
      - 
+   * - checks-10 survivors
+     - f5d5c4e
+     - both
+     - formal proofs of survivors 100 (top) and 17 (tile)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - checks-11 views
+     - 96074d5
+     - both
+     - hand-off views, top Liberty against flat timing (3.72 ps at worst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - checks-12 IR
+     - 1942783 (layout of 761dba9)
+     - top
+     - sign-off power and ir at the SRAMs' Liberty power, own IR calibrated
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - checks-13 reset
+     - 1942783
+     - top
+     - reset length derived, short-reset demonstration, function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - checks-14 shift
+     - 7ae12e6 (layout of 761dba9)
+     - both
+     - shift constraints clock every register, flat timing in both modes
+     - +9.1 flat (func)
+     - 0
+     - +10.7 (FF) chain hops, flat
+     - 
+     - 0
+     - 
 
 Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``top-02-five-lanes.rst``, ``checks-01.rst``, ``tile-03-routed.rst``,
@@ -245,4 +295,6 @@ Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``checks-05-final.rst``, ``top-05-signoff.rst``, ``tile-05-signoff.rst``,
 ``checks-06-grid.rst``, ``tile-06-signoff.rst``, ``checks-07-mutants.rst``,
 ``top-06-signoff.rst``, ``checks-08-rebuild.rst``, ``top-07-signoff.rst``,
-``checks-09-top-mutants.rst``.
+``checks-09-top-mutants.rst``, ``checks-10-survivors.rst``,
+``checks-11-views.rst``, ``checks-12-ir.rst``, ``checks-13-reset.rst``,
+``checks-14-shift.rst``.
