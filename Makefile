@@ -69,6 +69,25 @@ doc-bumps: top-floorplan
 	$(PYTHON) checks/bump_map.py $(TOP_BUILD)/bumps.csv $(TOP_BUILD)/2_floorplan.def doc/bump_map.png doc/bump_map.rst \
 	  --lef $(TILE_BUILD)/views/hash_tile.lef $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef
 
+# REPORT EXCERPTS
+# Short excerpts of the last make signoff's reports for runs/reports/, each headed by the run and
+# the commit that made it.
+.PHONY: report-excerpts report-excerpts-bad
+EXCERPTS_BUILD ?= $(BUILD)
+
+report-excerpts:
+	@test -n "$(EXCERPTS_RUN)" && test -n "$(EXCERPTS_COMMIT)" \
+	  || { echo "FAIL report excerpts: set EXCERPTS_RUN and EXCERPTS_COMMIT"; exit 1; }
+	$(PYTHON) checks/report_excerpts.py $(EXCERPTS_BUILD) runs/reports --run $(EXCERPTS_RUN) --commit $(EXCERPTS_COMMIT)
+
+# Bad input: the tile's worst setup path without its slack line.
+report-excerpts-bad:
+	@out=$$($(PYTHON) checks/report_excerpts.py tests/cases/excerpts/no_slack $(BUILD)/excerpts_bad --run bad --commit none); \
+	status=$$?; echo "$$out"; \
+	if [ $$status -ne 0 ] && echo "$$out" | grep -q 'without one slack line'; then \
+	  echo "PASS report excerpts fail on a path without its slack"; \
+	else echo "FAIL report excerpts passed a path without its slack"; exit 1; fi
+
 # BUMP SOURCES
 # Sign-off reads the bumps from a committed copy of what the power-grid step writes, so that
 # its configuration reads without a build. check-bumps fails on a stale copy.
