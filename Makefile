@@ -103,11 +103,26 @@ check-bumps: top-floorplan
 	  || { echo "FAIL signoff/hash_complex.bumps.toml is not the power grid's bump sources (make bumps)"; exit 1; }
 	@echo "PASS signoff/hash_complex.bumps.toml is the power grid's bump sources"
 
-# Each step runs even when one before it failed; the last line counts them.
-CI_STEPS := function formal all early check-floorplan check-bumps scan-shift flow-gate equiv
+# Each step runs even when one before it failed, and each group ends with a count. The function
+# checks and the formal proofs share nothing with the layout steps, so they run beside them.
+CI_CHECKS := function formal
+CI_STEPS := all early check-floorplan check-bumps scan-shift flow-gate equiv
+
+.PHONY: ci-checks ci-layout
+
+ci-checks:
+	$(call run_steps,ci,$(CI_CHECKS))
+
+ci-layout:
+	$(call run_steps,ci,$(CI_STEPS))
 
 ci:
-	$(call run_steps,ci,$(CI_STEPS))
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-checks > $(BUILD)/ci_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$checks; status=$$?; \
+	cat $(BUILD)/ci_checks.log; \
+	if [ $$layout -eq 0 ] && [ $$status -eq 0 ]; then echo "ci: every step passed"; else echo "ci: FAILED"; exit 1; fi
 
 # SIGN-OFF OF BOTH LEVELS
 # Outside CI. Both levels are built to GDS, the sign-off command runs whole on each, and the own
