@@ -61,6 +61,14 @@ doc-picture: top-final
 	convert $(BUILD)/hash_complex/reports/final.png -resize 800x doc/layout.png
 	cp $(BUILD)/checks/ir/ir_top.png $(BUILD)/checks/ir/ir_tile.png doc/
 
+# SIGN-OFF'S DROP MAPS
+# Drawn from the voltage files of the last make signoff, in the own check's colours.
+.PHONY: doc-ir-signoff
+
+doc-ir-signoff:
+	$(PYTHON) checks/ir_map.py $(BUILD)/signoff/hash_complex/ir doc/ir_top_signoff.png --pixel 2.16 --share 1.8
+	$(PYTHON) checks/ir_map.py $(BUILD)/signoff/hash_tile/ir doc/ir_tile_signoff.png --pixel 1.08 --share 0.6
+
 # BUMP MAP
 # Picture and table of the top's bumps, from the bump file that its power-grid step writes.
 .PHONY: doc-bumps
