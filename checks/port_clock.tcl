@@ -94,5 +94,5 @@ close $table
 set channel [open $reports/port_clock_$corner.rpt]
 puts [read -nonewline $channel]
 close $channel
-puts [format "port clock %s: %d port flops, %.1f to %.1f ps" $corner [llength $arrivals] \
+puts [format "PASS port clock %s: %d port flops, %.1f to %.1f ps" $corner [llength $arrivals] \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
