@@ -47,6 +47,21 @@ check-timing: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHE
 	done; \
 	exit $$failed
 
+# CLOCK AT THE STAGE PORTS
+# The clock arrival at the registers behind each stage port, for the integration notes.
+.PHONY: check-port-clock
+
+check-port-clock: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF)
+	@mkdir -p $(CHECKS)/port_clock
+	@failed=0; \
+	for corner in SS FF; do \
+	  log=$(CHECKS)/port_clock/$$corner.log; \
+	  ( CORNER=$$corner REPORTS=$(CHECKS)/port_clock $(CHECK_HIERARCHY) \
+	    $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/port_clock.tcl > $$log 2>&1; status=$$?; \
+	    sed -n '/^stage /,/^mean arrival /p' $$log; $(call check_verdict,$$log) ) || failed=1; \
+	done; \
+	exit $$failed
+
 # POWER OF THE WORKLOAD
 # TT gives the table that the IR runs read. SS is reported beside it, in a folder of its own.
 check-power: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF) $(CHECKS)/workload/window.txt
