@@ -9,15 +9,16 @@ north edge. The stage ports lie on the north edge, and clock, reset and scan
 on the south edge. What the ports do, cycle by cycle, is given in the
 interface specification, and the floorplan and clocking in the plan.
 
-The tile is signed off (run tile-06). The top is **not signed off**. Its
-whole sign-off run ends SIGNOFF OPEN with 29 checks passing and the static
-drop open (run top-07, see Known limits).
+This note describes release 1.0 (commit 3d3058f). The tile is signed off
+(run tile-07). The top is **not signed off**. Its whole sign-off run ends
+SIGNOFF OPEN with 29 checks passing and the static drop open on a row whose
+reason begins with ``tool:`` (run top-08, see SRAM power and Known limits).
 
 Ports
 -----
 
 All signal pins are 0.024 x 0.2 um rectangles on M5 at the die edge. Pin
-positions are those of the routed DEF of run checks-08.
+positions are those of the routed DEF of release 1.0 (run checks-15).
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +147,11 @@ mean arrival given under Clock. A 0 ps minimum means that hold at
 the ports assumes no input changes before that mean arrival.
 
 Both modes pass setup and hold at SS, TT and FF in sign-off with these
-budgets (run top-07). The margin on the stage inputs is small, because the
+budgets (run top-08). The margin on the stage inputs is small, because the
 control bits of every port go straight to the reservation unit in the middle
 of the band. The worst setup path in ``func`` at SS is ``s2_req_valid`` to
 ``u_reserve.lookup[2]`` at +11.2 ps, and the worst output hold at FF has
-+60.4 ps (run top-07).
++60.4 ps (run top-08).
 
 Clock
 -----
@@ -167,9 +168,9 @@ The neighboring stages must balance their clock to the registers behind the
 stage ports. The table gives the clock arrival at those registers, taken
 from ``clk`` as the midpoint of early and late arrival: the first registers
 that each stage's inputs reach and the registers that drive its outputs.
-These figures come from a session on the final netlists and SPEF of run
-checks-08 with ``checks/port_clock.tcl``, which links the flat hierarchy
-as the flat timing check does.
+These figures come from ``make check-port-clock`` on the final netlists
+and SPEF of release 1.0 (run checks-15), which links the flat hierarchy as
+the flat timing check does.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +235,8 @@ four stages share. The spread at the port registers is 56.7 ps at SS and
 31.0 ps at FF. With the 5% derates the early arrival falls to 407.0 ps at
 SS and 266.0 ps at FF, and the late arrival rises to 531.2 ps and 338.7 ps.
 
-For the whole block the flat timing check gives the following (runs
-checks-06 and checks-08, equal in both).
+For the whole block the flat timing check gives the following (run
+checks-15, equal to runs checks-06 and checks-08).
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +288,7 @@ The block is full scan with 40 chains. No chain crosses between the top and
 a tile, and none needs a lockup latch. Each link is taken from the flop's
 ``QN``, so a chain with an odd number of flops inverts between ``scan_in``
 and ``scan_out``. The lengths below were counted by the scan shift check's
-trace of the routed netlists (run checks-08).
+trace of the routed netlists (run checks-15).
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,7 @@ The tester must hold ``scan_en`` high through shift. Every flop then takes
 its scan input, and every clock gate is held open through its test enable.
 ``scan_en`` is the only test control, and it must be held low in
 functional operation. The scan shift simulation flushes all 40 chains with
-``rst_n`` high and the functional inputs at 0 (run checks-08), so the
+``rst_n`` high and the functional inputs at 0 (run checks-15), so the
 tester should hold ``rst_n`` high during shift. Capture is not simulated,
 and no test patterns are delivered with the block.
 
@@ -338,15 +339,15 @@ die, 35 bumps of each net, with 16 um pads. The bump at 35.5, 28.2 um is
 ``VDD``. Two M9 straps of a bump's own net lie under its pad. The tile
 pitch is no multiple of 50 um, so each tile copy meets the bumps at its own
 phase, and every copy has two ``VDD`` and two ``VSS`` bumps over it (the
-power-grid step's bump report, run checks-08). The
+power-grid step's bump report, run checks-15). The
 bump map is given in the picture ``doc/bump_map.png`` and its table.
 
 The block's drop limit is 3% per rail at 1.25 times the peak workload's
 power. It is shared out as 0.6% to the tile and 1.8% to the top at the
 workload's own power (the plan, section Power). The own IR check reads a sum
 of 0.68 to 0.99% at the tile copies and at most 0.96% at the top's own cells
-(runs checks-06 and checks-08). The workload draws 276.1 mW at TT, with each
-SRAM counted as 1.2 mW (run checks-08).
+(run checks-15). The workload draws 276.1 mW at TT and 229.3 mW at SS, with
+each SRAM counted as 1.2 mW (run checks-15).
 
 SRAM power
 ~~~~~~~~~~
@@ -360,8 +361,10 @@ open on a row of ``signoff/pending`` whose reason begins with ``tool:``.
 
 At the Liberty's power, sign-off reads 2.07% on ``VDD`` and 1.93% on
 ``VSS`` at the parked-result SRAMs along the north edge, against the top's
-1.8% (run checks-12). Most of it (70 to 78%) lies in the M8 and M9 mesh
-between bumps of the net. At 1.2 mW an SRAM the own check reads 0.96% at the
+1.8% (runs checks-12 and top-08). Most of it (70 to 78%) lies in the M8 and
+M9 mesh between bumps of the net. Sign-off's map is
+``doc/ir_top_signoff.png`` and the own check's ``doc/ir_top.png``, VDD on
+the left and VSS on the right, each scaled to the top's 1.8%. At 1.2 mW an SRAM the own check reads 0.96% at the
 top's cells and at most 0.99% summed at a tile copy, 1.23% at 1.25 times the
 workload's power against 3%. Where the chip has the SRAMs' real power, the
 drop should be run again with it.
@@ -386,7 +389,7 @@ Routing layers
      - each SRAM blocks M1 to M4, and only M7 passes over a tile
 
 M8 and M9 carry power only. The routed top has no signal wire on either
-(DEF of run checks-08), and the chip must route no signal over the block,
+(DEF of run checks-15), and the chip must route no signal over the block,
 whose M1 to M7 are its own and whose M8 and M9 hold the mesh under the
 bumps.
 
@@ -441,11 +444,11 @@ Known limits
   place of the 5% of the other cells.
 - The SS, TT and FF parasitics come from one set of extraction rules, and
   the three SPEF files of each level are identical (build of run
-  checks-08).
+  checks-15).
 - Open items stand in ``signoff/pending``. Where a row's reason begins with
   ``tool:``, the sign-off command is at fault and an own check stands in.
   The top's static drop is such a row (see SRAM power).
-- The top is not signed off (SIGNOFF OPEN, run top-07). The tile is signed
-  off (SIGNOFF PASS, run tile-06).
+- The top is not signed off (SIGNOFF OPEN, run top-08). The tile is signed
+  off (SIGNOFF PASS, run tile-07).
 - The clock arrivals at the port registers come from the flat netlists and
-  SPEF of run checks-08, not from a sign-off report.
+  SPEF of release 1.0 (run checks-15), not from a sign-off report.
