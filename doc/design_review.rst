@@ -193,7 +193,7 @@ the commit that adds the testbench.
      - flow gate, flat timing in both modes with the chain hops, the
        sign-off timing groups
      - closed: no unclocked endpoint, worst chain hop +10.7 ps of hold at FF
-       (run checks-14)
+       (runs checks-14 and checks-15)
    * - P2
      - The top's static drop check counts each SRAM at its Liberty's power,
        5.78 mW at the workload, where the specification counts 1.2 mW. At
@@ -208,4 +208,5 @@ the commit that adds the testbench.
        power and at 1.2 mW an SRAM
      - open on a ``tool:`` row of ``signoff/pending``; own check 0.96% at
        the top's cells and at most 0.99% summed at a tile copy (run
-       checks-12)
+       checks-12); sign-off unchanged at release 1.0 (runs top-08 and
+       checks-15)
