@@ -100,6 +100,59 @@ reset-length: $(BENCH_BIN)
 	  echo "FAIL reset-length: no old result at the held pass with a $(RESET_SHORT_CYCLES)-cycle reset (see $$log)"; exit 1; \
 	fi
 
+# CALENDAR RULE
+# Every bench run again with a checker bound into each calendar, which fails when a late result
+# fills a free context. The formal proof of mutant survivor 100 assumes this rule, which no
+# proof covers at the top. The bad input is a calendar that lets on-time results fill contexts.
+RULE_BUILD := $(BENCH_BUILD)/rule
+RULE_BAD_BUILD := $(BENCH_BUILD)/rule_bad
+RULE_BAD_CALENDAR := $(RULE_BAD_BUILD)/hash_calendar.sv
+
+.PHONY: calendar-rule calendar-rule-bad
+
+# rule_bench OBJ,RTL: build the bench with the checker into OBJ from RTL and run every bench run
+define rule_bench
+	@mkdir -p $(1)
+	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(1)/obj -o Vhash_tb \
+	  $(BENCH_MODELS) $(2) -f tb/bench.f tb/calendar_rule.sv > $(1)/build.log 2>&1 \
+	  || { grep -E '%Error' $(1)/build.log | head -n 20; exit 1; }
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(1)/$$run.log; \
+	  $(1)/obj/Vhash_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if grep -q 'CALENDAR RULE' $$log; then \
+	    grep -m 1 'CALENDAR RULE' $$log; echo "FAIL $$run: calendar rule (see $$log)"; status=1; \
+	  elif [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    echo "PASS $$run: calendar rule held"; \
+	  else \
+	    echo "FAIL $$run: the bench failed (see $$log)"; status=2; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
+calendar-rule: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/calendar_rule.sv
+	$(call rule_bench,$(RULE_BUILD),$(BENCH_RTL))
+
+$(RULE_BAD_CALENDAR): rtl/hash_calendar.sv
+	@mkdir -p $(@D)
+	@test "$$(grep -c "fill\[c\] = result_valid & result_late & " $<)" = 1 || { \
+	  echo "FAIL calendar-rule-bad: $< lacks a single fill term"; exit 1; }
+	@sed -e "s/fill\[c\] = result_valid & result_late & /fill[c] = result_valid \& /" $< > $@
+
+calendar-rule-bad: $(RULE_BAD_CALENDAR) $(BENCH_MODELS) $(BENCH_TB) tb/calendar_rule.sv
+	@$(MAKE) --no-print-directory rule-bad-runs > $(RULE_BAD_BUILD)/runs.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|CALENDAR|%Error.*CALENDAR)' $(RULE_BAD_BUILD)/runs.log | head -n 3; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL .*: calendar rule' $(RULE_BAD_BUILD)/runs.log; then \
+	  echo "PASS calendar-rule-bad: the checker fails on a calendar whose on-time results fill contexts"; \
+	else echo "FAIL calendar-rule-bad: the checker passed the bad calendar"; exit 1; fi
+
+.PHONY: rule-bad-runs
+rule-bad-runs:
+	$(call rule_bench,$(RULE_BAD_BUILD),$(filter-out rtl/hash_calendar.sv,$(BENCH_RTL)) $(RULE_BAD_CALENDAR))
+
 # WORKLOAD ACTIVITY DUMP
 # A second build of the bench with the dump compiled in, so the checking runs above stay without it.
 BENCH_DUMP := $(BUILD)/checks/activity
