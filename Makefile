@@ -137,7 +137,7 @@ ci:
 # checks run on the final databases. Each step runs even when one before it failed.
 FINAL_CHECKS := CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v CHECK_TILE_NETLIST=$(TILE_BUILD)/6_final.v \
   CHECK_TOP_SPEF=$(TOP_BUILD)/6_final_SS.spef CHECK_TILE_SPEF=$(TILE_BUILD)/6_final_SS.spef
-SIGNOFF_STEPS := signoff-tile signoff-top scan-shift xcheck reset-length check-vt check-timing check-power check-ir
+SIGNOFF_STEPS := signoff-tile signoff-top scan-shift xcheck reset-length calendar-rule check-vt check-timing check-power check-ir
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff-tile signoff-top release release-tile release-top
