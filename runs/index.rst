@@ -287,6 +287,56 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
      - 
      - 0
      - 
+   * - tile-07 sign-off
+     - 3d3058f, fresh clone (layout of 761dba9)
+     - tile
+     - whole sign-off PASS, release bars PASS
+     - +39.2 sign-off
+     - 0
+     - +9.8 sign-off (FF)
+     - 0
+     - 0
+     - 7,678
+   * - top-08 sign-off
+     - 3d3058f, fresh clone (layout of 761dba9)
+     - top
+     - whole sign-off, SIGNOFF OPEN (ir, tool: row)
+     - +11.2 sign-off
+     - 0
+     - +32.8 (SS), +11.2 (FF) sign-off
+     - 
+     - 0 (signoff routing and drc)
+     - 21,752 own cells
+   * - checks-15 final
+     - 3d3058f, fresh clone
+     - both
+     - own checks on the release build, report excerpts
+     - +9.1 flat (func)
+     - 0
+     - +32.8 (SS), +10.7 (FF) flat
+     - 
+     - 
+     - 
+   * - release-1.0
+     - 3d3058f, fresh clone
+     - both
+     - release bars: tile PASS, top FAIL on the ir tool: row
+     - +39.2 tile, +11.2 top
+     - 0
+     - +9.8 tile, +11.2 top (FF)
+     - 
+     - 0
+     - 
+   * - checks-16 rule
+     - ade4ced
+     - top
+     - calendar late-result rule in every bench run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``top-02-five-lanes.rst``, ``checks-01.rst``, ``tile-03-routed.rst``,
@@ -297,4 +347,5 @@ Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``top-06-signoff.rst``, ``checks-08-rebuild.rst``, ``top-07-signoff.rst``,
 ``checks-09-top-mutants.rst``, ``checks-10-survivors.rst``,
 ``checks-11-views.rst``, ``checks-12-ir.rst``, ``checks-13-reset.rst``,
-``checks-14-shift.rst``.
+``checks-14-shift.rst``, ``tile-07-signoff.rst``, ``top-08-signoff.rst``,
+``checks-15-final.rst``, ``checks-16-rule.rst``, ``release-1.0.rst``.

@@ -6,8 +6,7 @@ issues up to one lookup a cycle and gets its result, or a miss with a
 recirculation context, exactly 17 cycles later. A reservation unit schedules
 every engine exactly, a 4x8 request crossbar and an 8x4 return crossbar join
 the stages to eight hardened engine tiles (five CRC-32 lanes each), and 24
-SRAM macros hold parked results and recirculation contexts. The tile is
-signed off; the top is **not signed off** (see Status).
+SRAM macros hold parked results and recirculation contexts.
 
 ![Routed top level](doc/layout.png)
 
@@ -17,91 +16,111 @@ crossbars below, and the eight tiles in two rows, with the south row's wires
 crossing the north row on M7. The picture comes from the top flow's picture
 step (`flow/hash_complex/picture.tcl`), scaled by `make doc-picture`.
 
+## Release 1.0
+
+Release 1.0 is commit 3d3058f. On a fresh clone of it with an empty build
+folder, `make all signoff` rebuilt both levels and gave:
+
+- **Tile: signed off.** SIGNOFF PASS in the whole run (run tile-07) and in
+  the `--release` run (run release-1.0).
+- **Top: not signed off.** SIGNOFF OPEN, with 29 checks passing and only
+  `ir` open on its `tool:` row in `signoff/pending` (run top-08). The
+  sign-off command takes each SRAM's power from the kit's Liberty (5.78 mW
+  at the workload) and cannot count the specification's 1.2 mW an SRAM, so
+  it reads 2.07% on VDD and 1.93% on VSS against the top's 1.8% share. The
+  own IR check at 1.2 mW an SRAM passes (0.96% at the top's cells, at most
+  0.99% summed at a tile copy). The `--release` run refuses the top on that
+  row (run release-1.0).
+- All own checks passed on the same databases (run checks-15).
+
+Later commits add the run records and documents, the report excerpts, the
+drop maps, the port clock target and the calendar rule checker with their
+scripts, and run the CI steps side by side. None changes the RTL, the constraints, the flow or the
+sign-off configuration.
+
 ## Targets and results
 
-The RTL is frozen at commit 38a897c, with two later changes listed in the
-plan (section RTL freeze). Layout figures come from the flow of commit
-761dba9 (both levels routed, rebuilt from a clean folder in run checks-08,
-the same layout as at the README's commit). The whole sign-off runs used
-the testbench of commit 1772b17; the reset run's context check of commit
-f5ee51b came later, and the top's bench, coverage and mutant checks were
-run again with it (run checks-09). Sign-off figures come from the runs
-named, whose records are in `runs/`. Times are at SS unless noted.
+All figures come from the build of release 1.0 (commit 3d3058f), whose
+layout is the one of the flow of commit 761dba9, except where another run
+is named. Records are in `runs/`, and excerpts of the reports at both
+corners in `runs/reports/`. Times are at SS unless noted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup, tile | 952 ps period | WNS +39.2 ps | tile sign-off (tile-06) |
-| hold, tile, at FF | no violation | WNS +9.8 ps | tile sign-off (tile-06) |
-| setup and hold, top with the tile's views | no violation in either mode at SS and FF | 36 of 36 items pass; setup +11.2 ps at SS, hold +11.2 ps at FF | top sign-off (top-07) |
-| setup, whole block, flat | 952 ps period | WNS +9.1 ps | check-timing (checks-06, checks-08) |
-| hold, whole block, flat | no violation at SS and FF | +32.8 ps at SS, +10.7 ps at FF | check-timing (checks-06, checks-08) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, ir is open | top sign-off (top-07) |
-| static IR drop, top, sign-off | 1.8% share | 2.46% VDD, 2.28% VSS at the parked-result SRAMs, counting about 7 mW an SRAM: missed | top sign-off (top-07) |
-| clock insertion | at most 650 ps to any flop | 426.5 to 498.4 ps | check-timing (checks-06) |
-| clock skew | 120 ps across the hierarchy, 60 ps in a tile | 71.9 ps, 22.0 ps | check-timing (checks-06) |
-| throughput | 4.2 lookups/ns | 4.2017 in the workload's steady window | sign-off bench (tile-06) |
-| testbench | every run passes | 12 of 12 runs on the RTL; the workload on both final netlists from three random starts and all ones | sign-off bench and gatesim (tile-06, top-07) |
-| coverage | 90% of lines and branches | top: 100% of 522 lines and 107 branches; tile: 100% of 138 lines and 24 branches | sign-off coverage (top-07, tile-06) |
-| mutants | 85% of 30, 70% of 20 in control | tile: 29 of 30, 20 of 20; top: 27 of 30, 18 of 20 | sign-off mutants (tile-06, top-07, checks-09) |
-| no control output unknown after reset | none | none | make xcheck |
-| scan shift | every chain | 4 of 4 tile chains, 40 of 40 top chains | scan-shift (checks-06, checks-08) |
-| equivalence | final netlist equal to RTL | both levels proved | equiv (CI run at 679ca13) |
-| SLVT share | at most 25% | 0% of 547,142 cells | check-vt (checks-06, checks-08) |
-| static IR drop | 3% at 1.25 x peak, 2.4% at the workload | sum at a tile copy 0.68 to 0.99% | check-ir (checks-06, checks-08) |
-| IR share, tile | 0.6% (plan) | 0.45% VDD, 0.38% VSS; sign-off 0.32% and 0.29% | check-ir (checks-06), tile-06 |
-| IR share, top | 1.8% (plan) | 0.30 to 0.54% at the copies, 0.96% in the band (SRAMs at 1.2 mW) | check-ir (checks-06) |
-| power at the workload, TT | report | 276.1 mW: top 80.5, each tile 20.8 to 20.9, SRAMs 28.8 | check-power (checks-08) |
-| router violations | none | 0 at both levels | flow of 761dba9, sign-off routing (tile-06, top-07) |
-| kit DRC deck | no marker outside the rules that stock blocks break | 0 at both levels | sign-off drc (tile-06, top-07) |
+| setup, tile | 952 ps period | +39.2 ps (func), +5,860 ps (shift) | tile-07 |
+| hold, tile, at FF | no violation | +9.8 ps in both modes | tile-07 |
+| setup and hold, top with the tile's views | no violation in either mode at SS and FF | 36 of 36 items pass; setup +11.2 ps, hold at FF +11.2 ps | top-08 |
+| setup, whole block, flat | 952 ps period | +9.1 ps (func), +4,231.8 ps (shift) | checks-15 |
+| hold, whole block, flat | no violation at SS and FF | +32.8 ps at SS, +10.7 ps at FF, both modes | checks-15 |
+| scan chain hops, flat | no violation | hold +10.7 ps at FF, setup +6,595 ps at SS | checks-15 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile-07 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, ir open on a `tool:` row | top-08 |
+| static IR drop, top, sign-off | 1.8% share | 2.07% VDD, 1.93% VSS at the SRAMs' Liberty power (5.78 mW each): open, `tool:` row | top-08 |
+| static IR drop, top, own check | 1.8% share, SRAMs at 1.2 mW | 0.96% VDD, 0.80% VSS at the top's cells | checks-15 |
+| static IR drop, sum at each tile copy | 2.4% at the workload, 3% at 1.25 x | 0.68 to 0.99%; at most 1.23% at 1.25 x | checks-15 |
+| IR share, tile | 0.6% | sign-off 0.32% VDD, 0.29% VSS; own 0.45% and 0.38% | tile-07, checks-15 |
+| clock insertion | at most 650 ps to any flop | 426.5 to 498.4 ps (SS), 270.0 to 321.6 ps (FF) | checks-15 |
+| clock skew | 120 ps across the hierarchy, 60 ps in a tile | 71.9 ps and 22.0 ps (SS), 51.5 ps and 12.5 ps (FF) | checks-15 |
+| throughput | 4.2 lookups/ns | 4.2017 in the workload's steady window | top-08 |
+| testbench | every run passes | 15 of 15 items on the RTL; the workload on both final netlists | top-08 (bench, gatesim) |
+| coverage | 90% of lines and branches | top 100% of lines and branches; tile 100% | top-08, tile-07 |
+| mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 20 of 20; top 27 of 30, 18 of 20 | tile-07, top-08 |
+| no control output unknown after reset | none | none, also from three random start states | checks-15 (xcheck) |
+| reset length | 2 cycles, derived | a 1-cycle reset returns a result from before it | checks-15 (reset-length), checks-13 |
+| scan shift | every chain | 4 of 4 tile chains, 40 of 40 top chains | checks-15 |
+| equivalence | final netlist equal to RTL | both levels proved | CI of commit b416d37, sign-off equiv (tile-07, top-08) |
+| SLVT share | at most 25% | 0% of 547,142 cells | checks-15 |
+| power at the workload | report | TT 276.1 mW (top 80.5, each tile 20.8 to 20.9, SRAMs 28.8 at 1.2 mW); SS 229.3 mW; sign-off 355.5 mW at the SRAMs' Liberty power | checks-15, top-08 |
+| router violations | none | 0 at both levels | tile-07, top-08 |
+| kit DRC deck | no marker outside the rules that stock blocks break | 0 at both levels | tile-07, top-08 |
 | global route | no overflow | tile 0; top 2,129 before repair, routed clean | flow of 761dba9 |
-| tile cells | about 32,000 | 39,646 at synthesis, 51,313 routed with taps | flow of 761dba9 |
-| top cells of its own | about 40,000 | 78,088 at synthesis, 147,454 routed | flow of 761dba9 |
-| tile utilization at start | 62% | 62% (72.0% routed) | flow of 761dba9 |
-| channels between tiles | at most 12 um | 11.7 um | checks-05 |
-| outline | about 3:2, long side north | 521.0 x 356.4 um (1.46) | top-03 |
+| tile cells | about 32,000 | 39,646 at synthesis, 49,961 placed without taps and fill | tile-07 |
+| top cells of its own | about 40,000 | 78,056 at synthesis, 147,454 placed | top-08 |
+| tile utilization at start | 62% | 62.0% (72.0% routed) | checks-15, tile-07 |
+| channels between tiles | at most 12 um | 11.66 um (columns), 11.61 um (rows) | checks-15 |
+| outline | about 3:2, long side north; goals 10,940 and 185,700 um2 | 521.0 x 356.4 um (1.46), 185,681.5 um2; tile 10,937.9 um2 | top-08, tile-07 |
 | layers | tiles M1 to M6, top M1 to M7 | as specified | sign-off routing |
-| CI from a fresh clone | passes | 9 of 9 steps in 1,725 s (commit 81936c5) | `.ci/run` |
+| CI from a fresh clone | passes, about 30 minutes | 9 of 9 steps in 1,736 s (commit b416d37, beside a sign-off run) | `.ci/run` |
+
+Figures through the SRAMs rest on their typical-only timing views and are
+estimates.
 
 ## Status
 
 - Closed: the specification, interface and review table (`doc/`), the
-  protocol models (`make model`), RTL of both levels and its freeze, the
-  reference model and testbench, both levels from synthesis through scan,
-  clock trees, routing, ECO and GDS from committed scripts, the tile's
-  timing views from its routed database, the grid with its bump map (a table
-  in the plan, section Power), and the own checks: scan shift, four-state
-  reset, flat timing, SLVT share, floorplan, per-copy IR drop with maps, and
-  power from the workload.
-- The tile passes the whole sign-off run (SIGNOFF PASS, run tile-06).
-- The top's whole sign-off run (top-07) ends SIGNOFF OPEN: 29 checks pass,
-  setup and hold among them in both modes at SS, TT and FF, with drc, lvs,
-  gatesim, routing, mutants, coverage and the timing audits, and ir is open
-  on its pending row. The top is not signed off.
-- Open items stand in `signoff/pending`: the top's static drop at the SRAM
-  row (2.46% on VDD and 2.28% on VSS against 1.8%, run top-07), and the
-  flow gate's shift-mode endpoints behind clock gates, which the timer
-  leaves unclocked with the test enable held at 1 and the sign-off command
-  times.
-- The locked power settings add the specification's 1.2 mW to each SRAM's
-  Liberty power (about 5.8 mW at the workload) where the specification
-  counts each SRAM as 1.2 mW, so sign-off's power and drop count about
-  7 mW an SRAM. This is listed with the top's drop in `signoff/pending`.
-  The own power and IR checks count the specification's 1.2 mW.
-- Weaknesses: the top's clock tree is up to 16 levels deep and spends
-  about 430 ps before its first flop; the equivalence proofs pair registers
-  freely and leave the scan outputs out; the SRAM views are typical only,
-  so paths through the SRAMs are estimates; the SS and FF parasitics come
-  from one set of extraction rules; no test catches the top's mutant survivors
-  (3, 19, 21, 100, 102) or the tile's survivor 17, which cannot show at the
-  ports (3, 19, 21 and 102 by formal runs on the unit, 100 and 17 argued
-  from the RTL, run checks-09 and checks-07); the own IR
-  check takes the platform's wire resistance, not sign-off's; sign-off's
-  drc runs the deck on 382 of the top's 1,908 windows; the two levels'
-  stage report procs repeat their first eleven lines.
+  protocol models, RTL of both levels and its freeze, the reference model
+  and testbench, both levels from synthesis through scan, clock trees,
+  routing, ECO and GDS from committed scripts, the hand-off views of both
+  levels, the grid with its bump map, the integration notes, and the own
+  checks (scan shift, four-state reset and reset length, flat timing in both
+  modes, SLVT share, floorplan, per-copy IR drop with maps, power at TT and
+  SS).
+- The tile is signed off (SIGNOFF PASS, runs tile-07 and release-1.0).
+- The top is not signed off. It is open only on `hash_complex:ir`, whose
+  reason in `signoff/pending` begins with `tool:` (see Release 1.0). The
+  own IR check stands in for it and passes.
+- Weaknesses:
+  - The top's clock tree is up to 16 levels deep and spends about 430 ps
+    before its first flop.
+  - The SRAM views are typical only, and the SS and FF parasitics come from
+    one set of extraction rules.
+  - The equivalence proofs pair registers freely and leave the scan outputs
+    out, and sign-off's proof of the tile rests 160 of 22,679 compare
+    points on random cycles.
+  - Mutant survivors 3, 19, 21, 102 and 17 are proved invisible at the
+    ports by formal runs on their units. Survivor 100 is proved invisible
+    only under the rule that no late result reaches a free context. Every
+    bench run holds that rule (`make calendar-rule`, run checks-16), but no
+    proof covers it at the top. The RTL fills a free context on a late
+    result where the interface specification (section Contexts) drops it,
+    so the two agree only under the same rule (run checks-10).
+  - Sign-off's drc runs the deck on 382 of the top's 1,908 windows and 36
+    of the tile's 120.
+  - The testbench's runs still repeat some blocks of the same shape.
 
 ## Using it
 
-The tools the project needs are the installed `signoff` command (the
+The tools the project needs are the installed `signoff` command (1.6d, the
 project's sign-off), Verilator, OpenROAD, KLayout, rumur for the protocol
 models, SymbiYosys with Yosys and Yices for the formal proofs, and the
 synthesis, layout, simulation and equivalence tools listed in
@@ -111,20 +130,43 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top,
-the formal proofs of the reservation unit and a stage port (`make formal`,
-which also requires the expected counterexamples and the failure of its bad
-input), the flow of both levels through detailed routing to GDS, `signoff run
---early` on each placed level, the floorplan check, the bump-map check, the
-scan shift simulation, the flow gate on both routed levels (it fails on an
-unconstrained endpoint, an unmatched constraint, an illegal placement, an
-unconnected supply, an unrouted net, a router violation or negative slack
-that `signoff/pending` does not list), and the equivalence proof of each
-level's final netlist. `make signoff` rebuilds both levels, runs the
-sign-off command whole on each and then the own checks on the final
-databases. `make model` runs the protocol models (outside CI). `build/` is
-a link to a folder under `/var/cache` on the development machine; a plain
-folder serves as well.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top
+and the formal proofs (`make formal`, which also requires the expected
+counterexamples and the failure of its bad inputs) beside the layout steps:
+the flow of both levels through detailed routing to GDS with the hand-off
+views, `signoff run --early` on each placed level, the floorplan check, the
+bump-map check, the scan shift simulation, the flow gate on both routed
+levels (it fails on an unconstrained endpoint, an unmatched constraint, an
+illegal placement, an unconnected supply, an unrouted net, a router
+violation or negative slack that `signoff/pending` does not list), and the
+equivalence proof of each level's final netlist.
+
+| Target | What it does |
+|---|---|
+| `make all` | both levels to GDS and the hand-off views |
+| `make views`, `views-tile`, `views-top` | hand-off views (below) |
+| `make signoff` | both levels rebuilt, the sign-off command whole on the tile and then the top, then the own checks on the final databases |
+| `make release` | `signoff run --release` on each level |
+| `make formal` | formal proofs, with their expected counterexamples |
+| `make model` | protocol models (outside CI, minutes each) |
+| `make xcheck`, `reset-length`, `calendar-rule` | four-state reset check from random starts, the short-reset demonstration, the calendar's late-result rule in every bench run |
+| `make check-timing`, `check-power`, `check-ir`, `check-vt`, `check-floorplan` | own checks, on the final files when given the final netlists and SPEF as `make signoff` does |
+| `make check-top-liberty`, `check-port-clock` | the top's SS Liberty against flat timing, and the clock arrival at the stage ports' registers |
+| `make doc-picture`, `doc-bumps`, `doc-ir-signoff` | the layout picture and own IR maps, the bump map and table, sign-off's drop maps |
+| `make report-excerpts` | the report excerpts in `runs/reports/` from the last `make signoff` |
+
+`build/` is a link to a folder under `/var/cache` on the development
+machine; a plain folder serves as well.
+
+## Hand-off views
+
+`make views` (part of `make all`) writes each level's views from its final
+database into `build/hash_tile/views/` and `build/hash_complex/views/`:
+GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session with
+its corner alone), the final Verilog netlist, SPEF for each corner, the SDC
+of the modes `func` and `shift`, and the routed database as ODB and DEF.
+The views, the ports, clocking, resets, scan, supplies and bump map for the
+chip team are described in `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -136,9 +178,9 @@ folder serves as well.
 | `model/` | protocol models of the reservation and the contexts |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout scripts, a shared library and one folder per level |
-| `checks/` | own checks: floorplan, flow gate, SLVT share, flat timing, power, IR drop |
+| `checks/` | own checks: floorplan, flow gate, SLVT share, flat timing, power, IR drop, maps, report excerpts |
 | `tests/` | scan shift testbench, formal harnesses (`tests/formal/`) and the checks' bad inputs |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | plan, interface specification, design review |
-| `runs/` | run table and records |
+| `doc/` | plan, interface specification, design review, integration notes, bump map |
+| `runs/` | run table, records and report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
