@@ -41,12 +41,18 @@ foreach inst $tiles {
   place_block $inst $x $y R0
 }
 
+# BUMP MAP
+source $flow/bumps.tcl
+
 # SRAMS
 # Each stage's section of the band holds its six SRAMs as three pairs side by side. A pair is
 # the parked macro mirrored (MY), so that its pins face east, a channel, and the recirculation
 # macro unturned, with its pins facing west. Pair k holds bits 64k to 64k+63 of both banks.
-# The row lies near the north edge, where the SRAMs close M2 to M4 only above the crossbars.
-# Lower down it cut the band's horizontal tracks and the crossbars overflowed below it.
+# The SRAMs draw about 14 times a tile's power density in sign-off, and most of their drop is
+# lateral current in the M8 and M9 mesh from the nearest bumps of each net. The row's centre
+# line therefore lies midway between the two northmost bump rows, where every SRAM has bumps of
+# both nets 25 um above and below it and draws from both rows. Along the north edge, under the
+# northmost row, it drew from the rows south of it alone, 47 to 50 um away (run checks-12).
 set section_width [expr {$die_width / 4}]
 set sram_width 0.0
 foreach master $sram_masters {
@@ -54,7 +60,16 @@ foreach master $sram_masters {
 }
 set pair_pitch [snap [expr {2 * $sram_width + $sram_channel + 2.16 + $grid_x}] $grid_x]     ;# room for the pin edge shifts below
 set recirc_offset [snap [expr {$sram_width + $sram_channel}] $grid_x]
-set sram_y [snap [expr {$band_bottom + $sram_lift}] $sram_grid]
+set sram_centre [expr {([bump_y [expr {$bump_rows - 2}]] + [bump_y [expr {$bump_rows - 1}]]) / 2}]
+puts [format "SRAM row: centre line at %.3f um, between bump rows at %.3f and %.3f um" $sram_centre \
+  [bump_y [expr {$bump_rows - 2}]] [bump_y [expr {$bump_rows - 1}]]]
+
+# sram_y MASTER: the bottom edge that centres MASTER on the row's centre line, on the row grid
+proc sram_y {master} {
+  global sram_centre sram_grid
+  set height [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight]]
+  return [snap [expr {$sram_centre - $height / 2 + $sram_grid / 2}] $sram_grid]
+}
 
 set srams {}
 foreach master $sram_masters {
@@ -103,10 +118,10 @@ foreach inst $srams {
   set row_x [snap [expr {$stage * $section_width + ($section_width - 3 * $pair_pitch) / 2}] $grid_x]
   set x [expr {$row_x + $pair * $pair_pitch}]
   if {$bank eq "parked"} {
-    place_block $inst [expr {$x + [pin_edge_shift [expr {$x + $width}]]}] $sram_y MY
+    place_block $inst [expr {$x + [pin_edge_shift [expr {$x + $width}]]}] [sram_y [[$inst getMaster] getName]] MY
   } else {
     set x [expr {$x + $recirc_offset}]
-    place_block $inst [expr {$x + [pin_edge_shift $x] + $pin_track_offset}] $sram_y R0
+    place_block $inst [expr {$x + [pin_edge_shift $x] + $pin_track_offset}] [sram_y [[$inst getMaster] getName]] R0
   }
 }
 

@@ -5,21 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP MAP
-# VDD and VSS bumps alternate in both directions at a 50 um pitch, centred on the die, so
-# that each net has a bump every 70.7 um along the diagonals.
-set bump_pitch 50.0
-set bump_pad 16.0
-set die [[ord::get_db_block] getDieArea]
-set die_width [ord::dbu_to_microns [$die dx]]
-set die_height [ord::dbu_to_microns [$die dy]]
-set bump_columns [expr {round($die_width / $bump_pitch)}]
-set bump_rows [expr {round($die_height / $bump_pitch)}]
-set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
-set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
-
-proc bump_net {column row} {
-  expr {($column + $row) % 2 ? "VSS" : "VDD"}
-}
+source [file dirname [info script]]/bumps.tcl
 
 # MESH PATTERN
 # M8 and M9 repeat every 6.25 um, eight times across a bump, so every bump sees the same straps.
@@ -98,8 +84,8 @@ set half_pad [expr {$bump_pad / 2}]
 for {set row 0} {$row < $bump_rows} {incr row} {
   for {set column 0} {$column < $bump_columns} {incr column} {
     set net [bump_net $column $row]
-    set x [expr {$bump_x0 + $column * $bump_pitch}]
-    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    set x [bump_x $column]
+    set y [bump_y $row]
     puts $bumps [format "B%d_%d,%s,%.3f,%.3f" $column $row $net $x $y]
     set offset [expr {$net eq "VDD" ? $vdd_offset : $vss_offset}]
     for {set step -1} {$step <= 1} {incr step} {
@@ -135,8 +121,8 @@ foreach inst [blocks_of hash_tile] {
   set counts [dict create VDD 0 VSS 0]
   for {set row 0} {$row < $bump_rows} {incr row} {
     for {set column 0} {$column < $bump_columns} {incr column} {
-      set x [expr {$bump_x0 + $column * $bump_pitch}]
-      set y [expr {$bump_y0 + $row * $bump_pitch}]
+      set x [bump_x $column]
+      set y [bump_y $row]
       if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
         dict incr counts [bump_net $column $row]
       }

@@ -42,7 +42,6 @@ set tile_channel 12.0                     ;# um, largest channel between tiles
 set south_channel 10.0                    ;# um, clock entry and trunk along the south edge
 set band_height 150.0                     ;# um, stage band along the north edge
 set sram_channel 10.0                     ;# um, between the two SRAMs of a pair
-set sram_lift 106.0                       ;# um, band's south edge to the SRAM row, near the north edge
 set reserve_lift 70.0                     ;# um, band's south edge to the reservation unit
 set sram_grid 2.16                        ;# um, common step of the rows and the SRAMs' 0.048 M4 pins
 set tap_cell TAPCELL_ASAP7_75t_R
