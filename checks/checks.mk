@@ -55,6 +55,11 @@ $(CHECKS)/workload/window.txt: $(CHECK_WORKLOAD_VCD) $(CHECK_WORKLOAD_LOG) check
 # alone (database), which fails on a layer that has none.
 CHECK_IR_RESISTANCE ?= platform
 
+# The top's supplies: each bump's whole pad (pads), or the feed points that the power-grid step
+# writes for sign-off (points).
+CHECK_IR_FEED ?= pads
+CHECK_FEED_POINTS ?= $(BUILD)/hash_complex/bump_sources.toml
+
 check-ir: $(CHECKS)/ir/top/drops.tsv $(CHECKS)/ir/tile/drops.tsv
 	$(PYTHON) checks/ir_report.py $(CHECKS)/ir/top $(CHECKS)/ir/tile $(CHECKS)/ir --bumps $(CHECK_BUMPS)
 

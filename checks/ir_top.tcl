@@ -23,34 +23,68 @@ foreach master $sram_masters {
 open_level $database $extra_lefs $extra_libs
 
 # SOURCES
-# Each bump feeds its own net through the M9 straps under its pad.
-if {![file readable $bumps]} {
-  check_fail "cannot read $bumps"
-}
-set channel [open $bumps]
-if {[gets $channel] ne "bump,net,x_um,y_um"} {
-  check_fail "$bumps has no bump header"
-}
+# FEED pads (the default): each bump feeds its own net through the M9 straps under its whole
+# pad. FEED points: each net is fed at the points that the power-grid step writes for sign-off
+# (FEED_POINTS, its bump_sources.toml), each a square of one mesh strap's width.
+set feed [expr {[info exists ::env(FEED)] ? $::env(FEED) : "pads"}]
+set point_size 2.0                         ;# um, width of an M9 mesh strap
 set sources [dict create VDD {} VSS {}]
-while {[gets $channel line] >= 0} {
-  set fields [split $line ,]
-  if {[llength $fields] != 4 || [lindex $fields 1] ni {VDD VSS}
-      || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
-    check_fail "cannot parse the bump line '$line'"
+switch -- $feed {
+  pads {
+    if {![file readable $bumps]} {
+      check_fail "cannot read $bumps"
+    }
+    set channel [open $bumps]
+    if {[gets $channel] ne "bump,net,x_um,y_um"} {
+      check_fail "$bumps has no bump header"
+    }
+    while {[gets $channel line] >= 0} {
+      set fields [split $line ,]
+      if {[llength $fields] != 4 || [lindex $fields 1] ni {VDD VSS}
+          || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
+        check_fail "cannot parse the bump line '$line'"
+      }
+      dict lappend sources [lindex $fields 1] [concat [lrange $fields 2 3] $bump_pad]
+    }
+    close $channel
   }
-  dict lappend sources [lindex $fields 1] [lrange $fields 2 3]
+  points {
+    set points_file $::env(FEED_POINTS)
+    if {![file readable $points_file]} {
+      check_fail "cannot read $points_file"
+    }
+    set channel [open $points_file]
+    while {[gets $channel line] >= 0} {
+      if {$line eq "\[power\]" || [string trim $line] eq ""} {
+        continue
+      }
+      if {![regexp {^sources\.(VDD|VSS) = \[(.*)\]$} $line -> net list]} {
+        check_fail "cannot parse the feed line '$line'"
+      }
+      foreach point [regexp -all -inline {\["M9", [^]]*\]} $list] {
+        if {![regexp {^\["M9", (-?[0-9.]+), (-?[0-9.]+)\]$} $point -> x y]} {
+          check_fail "cannot parse the feed point '$point'"
+        }
+        dict lappend sources $net [list $x $y $point_size]
+      }
+    }
+    close $channel
+  }
+  default {
+    check_fail "FEED is '$feed', neither pads nor points"
+  }
 }
-close $channel
 foreach net {VDD VSS} {
   if {[llength [dict get $sources $net]] == 0} {
-    check_fail "$bumps has no $net bump"
+    check_fail "no $net source ($feed)"
   }
   set file [open $out/$net.vsrc w]
   foreach place [dict get $sources $net] {
-    puts $file [format "%.3f, %.3f, %.1f, %.3f" {*}$place $bump_pad [rail_voltage $net]]
+    puts $file [format "%.3f, %.3f, %.1f, %.3f" {*}$place [rail_voltage $net]]
   }
   close $file
 }
+puts "IR drop, top: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS sources ($feed)"
 
 # POWER
 # The top's own cells, each tile copy and each SRAM take their power from the workload's table.
