@@ -82,10 +82,20 @@ check-power: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPEF) $(CHEC
 $(CHECKS)/ir/top/drops.tsv: check-power $(CHECK_TOP_DATABASE) $(CHECK_BUMPS)
 	@mkdir -p $(@D)
 	@DATABASE=$(CHECK_TOP_DATABASE) BUMPS=$(CHECK_BUMPS) POWER_TABLE=$(CHECKS)/power/instances.tsv \
-	TILE_VIEWS=$(CHECK_TILE_VIEWS) RESISTANCE=$(CHECK_IR_RESISTANCE) OUT=$(@D) \
+	TILE_VIEWS=$(CHECK_TILE_VIEWS) RESISTANCE=$(CHECK_IR_RESISTANCE) FEED=$(CHECK_IR_FEED) \
+	FEED_POINTS=$(CHECK_FEED_POINTS) OUT=$(@D) \
 	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/ir_top.tcl > $(@D)/ir.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] || ! [ -s $@ ]; then grep '^FAIL' $(@D)/ir.log || echo "FAIL IR drop, top: see $(@D)/ir.log"; \
 	  rm -f $@; exit 1; fi
+
+# Bad input of the feed points: a feed file without VSS points, which must fail before any analysis.
+.PHONY: check-ir-feed-bad
+check-ir-feed-bad: $(CHECK_TOP_DATABASE)
+	@mkdir -p $(CHECKS)/ir/feed_bad
+	@DATABASE=$(CHECK_TOP_DATABASE) BUMPS=$(CHECK_BUMPS) POWER_TABLE=/dev/null TILE_VIEWS=$(CHECK_TILE_VIEWS) \
+	RESISTANCE=$(CHECK_IR_RESISTANCE) FEED=points FEED_POINTS=tests/cases/ir_feed/no_vss.toml OUT=$(CHECKS)/ir/feed_bad \
+	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/ir_top.tcl > $(CHECKS)/ir/feed_bad/ir.log 2>&1; \
+	grep '^FAIL' $(CHECKS)/ir/feed_bad/ir.log; grep -q '^FAIL IR drop, top: no VSS source (points)' $(CHECKS)/ir/feed_bad/ir.log
 
 $(CHECKS)/ir/tile/drops.tsv: check-power $(CHECK_TILE_DATABASE)
 	@mkdir -p $(@D)

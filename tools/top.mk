@@ -57,7 +57,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sha
 	$(GATESYN) tools/synth.tcl > $(TOP_REPORTS)/1_synth.log 2>&1
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
-$(TOP_BUILD)/2_floorplan.sha: $(TOP_BUILD)/1_synth.v flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl \
+$(TOP_BUILD)/2_floorplan.sha: $(TOP_BUILD)/1_synth.v flow/$(TOP)/floorplan.tcl flow/$(TOP)/bumps.tcl flow/$(TOP)/pdn.tcl \
   $(TOP_SETUP) $(TOP_TILE_VIEWS) top-stamps
 	$(top_stamp)
 
