@@ -63,14 +63,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM GRID
 # M5 straps cross the SRAMs' horizontal M4 supply pins and meet the band's M6 straps. With the
 # row between two bump rows, the hookup from M7 to a parked SRAM's pins took 4.6 of its 11.4 mV
-# at its Liberty's power, 2.2 mV of it along the 0.12 um M5 straps and 0.9 mV in their V4 cuts
-# (run top-09). The straps therefore take the kit's 0.312 um width, on the same centres,
-# 0.7 um or more from the SRAMs' pin edges.
+# at its Liberty's power, 2.2 mV of it along 0.12 um M5 straps and 0.9 mV in their V4 cuts
+# (run top-09). The straps therefore take the kit's 0.312 um width. The offset places their
+# centre lines 0.864 um plus multiples of 1.08 um from the macro's west edge, which leaves
+# 0.71 um of M5 clear at a recirculation macro's pins and 0.86 um at a parked macro's.
 set sram_m5_width 0.312
-set sram_m5_centre 1.02                    ;# um from the SRAM's edge, as the band's 0.12 um straps
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing [expr {1.08 - $sram_m5_width}] -pitch 2.16 \
-  -offset [expr {$sram_m5_centre - $sram_m5_width / 2}]
+  -offset 0.864
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
