@@ -3,18 +3,18 @@ hash_complex,bench_cycles,1984
 hash_complex,bench_lookups_per_ns,4.2017
 hash_complex,bench_steady_from_ns,187.545
 hash_complex,bench_steady_to_ns,1710.74
-hash_complex,cell_area_um2,21752.5
+hash_complex,cell_area_um2,21055.7
 hash_complex,core_area_um2,183791
 hash_complex,die_area_um2,185682
 hash_complex,excepted_endpoints,0
 hash_complex,exceptions,2
-hash_complex,hold_slack_ns,0.011209
+hash_complex,hold_slack_ns,0.010687
 hash_complex,period_ns,0.952
 hash_complex,power_mw,355.474
-hash_complex,setup_slack_ns,0.011159
+hash_complex,setup_slack_ns,0.011098
 hash_complex,synth_cells,78056
 hash_complex,timed_endpoints,109282
-hash_complex,wire_length_um,2.34993e+06
+hash_complex,wire_length_um,2.36365e+06
 hash_tile,bench_cycles,1984
 hash_tile,bench_lookups_per_ns,4.2017
 hash_tile,bench_steady_from_ns,187.545
