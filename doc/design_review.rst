@@ -5,7 +5,10 @@ Each row is a case that breaks the plan as first written, with its fix and
 the test or run that covers it. Findings R1 to R12 come from the review of the
 first architecture and S1 to S3 from a second review of the plan. No target was
 relaxed to close any of them. P1 and P2 were found later, in the layout and
-sign-off runs, and are kept here with the same columns.
+sign-off runs, and are kept here with the same columns. Q1 to Q4 come from a
+review of the Floorplan and Power sections as changed for release 1.1, which
+had only the requirements, the changed plan and the built layout to work
+from. None of them breaks a requirement.
 
 Tests are testbench runs named by their plusarg. The assertions are the RTL's
 own (one arrival per stage per cycle, arrival in exactly the predicted cycle,
@@ -200,13 +203,58 @@ the commit that adds the testbench.
        that power the parked-result SRAMs of the north row read 2.07% on
        ``VDD`` and 1.93% on ``VSS`` against the top's 1.8% share.
      - medium
-     - None in the grid. The drop lies 70 to 78% in the M8 and M9 mesh
-       between bumps of the net, and every crossing down to the SRAMs' pins
-       has its vias, so the hookup is sound. The grid is not widened for a
-       power that the specification does not count.
-     - sign-off ir, own IR check calibrated against it, at the Liberty's
-       power and at 1.2 mW an SRAM
-     - open on a ``tool:`` row of ``signoff/pending``; own check 0.96% at
-       the top's cells and at most 0.99% summed at a tile copy (run
-       checks-12); sign-off unchanged at release 1.0 (runs top-08 and
-       checks-15)
+     - Release 1.1 holds the share at the Liberty's power. The SRAM row lies
+       midway between the two northmost bump rows, and the SRAM grid's M5
+       straps take 0.312 um (the plan, section SRAM row against the bumps).
+     - sign-off ir, own IR check at the Liberty's power (pads and sign-off's
+       feed points) and at 1.2 mW an SRAM
+     - closed: sign-off's ir passes on the routed top, 1.57% on ``VDD`` and
+       1.53% on ``VSS`` at u_calendar_2.u_parked_1 (run top-10)
+   * - Q1
+     - With the row lowered, 81 um of band lie under it, less than the 84 um
+       that the plan derives for the crossbars' buses on M4 and M6. The
+       plan's evidence was the trial global route from placement (507
+       against 103), whose increase lies outside the band. The route stage's
+       global route overflows by 419 in the band after repair, mostly under
+       the reservation unit at the cut between stages 1 and 2, against 114
+       with the row at the north edge.
+     - low
+     - The plan's Band height section gives the band's own figure and where
+       it lies, and counts the M6 tracks over the row and the wires above
+       it (1,040 M4 and 794 M6 wires under the row at that cut, 676 within
+       the row's height and 775 above it).
+     - route stage's global route and detailed route of the top, wire count
+       across the cut in the final DEF
+     - closed: detailed routing with no violation (run top-10)
+   * - Q2
+     - The plan and the grid script said the wide M5 straps stay on the
+       former centres. The offset places a strap's centre line, so they lie
+       0.096 um further west, and the M5 clear at a recirculation macro's
+       pins is 0.71 um (0.90 um in release 1.0), not the 0.86 um that holds
+       at the parked macros.
+     - low
+     - The grid script sets the offset to the centre line it gets (0.864 um)
+       and states both clearances, and the plan gives them. The layout is
+       unchanged.
+     - router violations at the macros' pins, the rebuilt layout equal to
+       run top-10's
+     - closed: no router violation, no signal gap under the 0.072 um rule
+       beside the wide straps (run top-10)
+   * - Q3
+     - The plan gave the row 36 to 38 um below the north edge (35.5 to
+       39.0 um), the channels as 12 um (11.66 and 11.61 um), and 187 outputs
+       a stage (155, so 563 pins a stage and 2,252 on the edge).
+     - low
+     - The plan gives the layout's figures.
+     - floorplan check, final DEF
+     - closed (run top-10)
+   * - Q4
+     - The drop figures for the changed floorplan came from the database
+       after the tree only, with the SRAMs at their Liberty's power, and no
+       routed figure or figure at 1.2 mW an SRAM stood beside them.
+     - low
+     - The own IR check runs on the final database at both SRAM powers, and
+       sign-off's ir confirms the figure at the Liberty's power.
+     - own IR check on the final database at both powers, sign-off ir
+     - closed: 1.33% and 1.26% over the pads, 1.55% and 1.53% at sign-off's
+       feed points, at the Liberty's power (run top-10)

@@ -303,9 +303,15 @@ south row, west to east.
   facing a channel of about 10 um between its two macros (2 x 8.36 + 10 =
   26.7 um a pair, about 80 um for three). Unturned macros keep their M4
   supply stripes across the band's M5 straps.
-- The macro row lies near the north edge, 106 um above the band's south
-  edge. There the macros close M2 to M4 above the crossbars' buses, not
-  across them (run top-03).
+- The macro row's centre line lies midway between the two northmost bump
+  rows (303.2 um, between the rows at 278.2 and 328.2 um; see Power), so
+  that every macro has bumps of both nets about 25 um above and below it.
+  The 128x64 recirculation macros stand from 287.3 um and the 64x64 parked
+  macros from 289.4 um, on the 2.16 um row grid, 81 to 83 um above the
+  band's south edge and 35.5 to 39.0 um below the north edge. The floorplan
+  script takes the row from the bump map that the power grid is derived
+  from. The macros still close M2 to M4 above the crossbars' buses, not
+  across them.
 - Pair k holds bit slice k of both banks and takes the same 64 bits of the
   return bus and of the response.
 - The reservation unit and the configuration decoder sit in the upper middle
@@ -344,8 +350,20 @@ small, and the global route's congestion map of the top is its check.
 That check took more. With the band at 125 um and the macro row 40 um above
 its south edge, the band overflowed by 35,477 (runs top-01 and top-02),
 because the crossbars' buses crowded into the 40 um under the macros. We
-took the band to 150 um and moved the macro row up to the north edge, which
-left an overflow of 131 at the trial global route (run top-03).
+took the band to 150 um and moved the macro row up to the north edge, 106 um
+above the band's south edge, which left an overflow of 131 at the trial
+global route (run top-03).
+
+Release 1.1 lowers the row by 21.6 to 23.8 um, to lie between two bump rows
+(see Power). That leaves 81 um under the row, less than the 84 um derived
+above for M4 and M6 alone, so part of the buses now runs on M6 over the
+macros and in the 36 um above them. At the cut between stages 1 and 2 the
+routed top has 1,040 M4 and 794 M6 wires under the row (12.8 and 9.8 per
+um, against 11.8 and 8.7 with the row at the north edge), 676 on M2, M4 and
+M6 within the row's height and 775 above it. The route stage's global route
+overflowed by 419 in the band after repair, mostly under the reservation unit
+at that cut (y 200 to 240 um, x 240 to 280 um), against 114 for the row at
+the north edge, and detailed routing ended with no violation (run top-10).
 
 Outline
 ~~~~~~~
@@ -372,8 +390,8 @@ sizes are the routed tile's (run tile-03); the first estimate above was 104 x
 Channels
 ~~~~~~~~
 
-The column channels and the row channel are 12 um, the limit, and the south
-channel 10 um. A channel carries a segment of the clock trunk on double-width
+The column channels are 11.66 um and the row channel 11.61 um, under the
+12 um limit, and the south channel 10 um. A channel carries a segment of the clock trunk on double-width
 M6 and M7 with its buffers, the reset and scan wires of the tiles beside it
 and, in the row channel, the via stacks from M7 down to the south row's pins.
 The longest unbuffered stretch of a crossbar wire is from the band's lower
@@ -384,11 +402,11 @@ needed in the row channel.
 Stage pins
 ~~~~~~~~~~
 
-Each stage has 408 inputs and 187 outputs on the north edge, within its
-section of about 130 um. All 595 are placed on M5, spread evenly over the
+Each stage has 408 inputs and 155 outputs on the north edge, within its
+section of about 130 um. All 563 are placed on M5, spread evenly over the
 free M5 tracks of the section, responses on the outer side, then the key,
 and the control bits and tag nearer the middle of the band. The edge carries
-2,380 signal pins. An earlier version of this plan put the outputs on M7,
+2,252 signal pins (the 128-bit result at five lanes). An earlier version of this plan put the outputs on M7,
 but the pin script places every stage pin on M5. ``clk`` and ``rst_n`` enter
 at the southwest corner, and ``scan_en``, ``scan_in`` and ``scan_out`` sit on
 the south edge, the pins of tiles k and k + 4 under column k.
@@ -652,7 +670,13 @@ write the bump map. VDD and VSS straps alternate within each layer.
      - M5
      - 0.12
      - 2.16
-     - band straps, also over the SRAMs' M4 supply stripes
+     - band straps
+   * - top
+     - M5 over each SRAM
+     - 0.312
+     - 2.16
+     - centre lines 0.864 um plus multiples of 1.08 um from each macro's west
+       edge, over the SRAMs' M4 supply stripes
    * - top
      - M6
      - 0.288
@@ -704,6 +728,56 @@ Of that, 70 to 78% lies in the M8 and M9 mesh between bumps of the net, and
 every crossing down to the SRAMs' pins has its vias (run checks-12). The own
 check, run with the same SRAM power, reads 2.11% and 1.67% there, and 0.96%
 and 0.80% at the specification's 1.2 mW.
+
+SRAM row against the bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip team closes the drop at the power that the macro views state, so
+release 1.1 holds the top's 1.8% with each SRAM at its Liberty's 5.78 mW,
+and keeps the specification's 1.2 mW as the planning figure that the own
+check also reports. The mesh stays as it is: M8 and M9 already take their
+widest wire at nearly the densest pitch that the spacing rule allows. Each
+arrangement was judged on the top after its clock tree, before routing, with
+the own IR check at the SRAMs' Liberty power and sign-off's resistances, fed
+over each bump's pad and at sign-off's own feed points (on release 1.0's
+layout these read 0.26 mV above and 1.41 mV above sign-off on VDD, and 1.78
+mV and 0.28 mV below it on VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - VDD, pads / points
+     - VSS, pads / points
+     - Run
+   * - release 1.0: row along the north edge (routed)
+     - 2.11% / 2.27%
+     - 1.67% / 1.89%
+     - top-09
+   * - row midway between bump rows 5 and 6
+     - 1.64% / 1.84%
+     - 1.31% / 1.56%
+     - top-09
+   * - as above, with 0.312 um M5 straps over the SRAMs
+     - 1.31% / 1.52%
+     - 1.13% / 1.38%
+     - top-10
+
+With the row midway, the worst SRAM (a 64x64 parked macro, whose 5.78 mW
+stands on 8.4 x 28 um) still had 4.6 of its 11.4 mV in the hookup from M7 to
+its pins, 2.2 mV of it along the 0.12 um M5 straps and 0.9 mV in their V4
+cuts (run top-09). The SRAM grid's M5 straps therefore take the kit's
+0.312 um width, with five cuts in each V4 and V5 array in place of two.
+Their centre lines lie 0.096 um west of the former ones, which leaves 0.71 um
+of M5 clear at a recirculation macro's pins and 0.86 um at a parked
+macro's. The drop at the tiles' pins does not change (0.29 to 0.53% of the
+top's share at every copy, runs top-09 and top-10).
+
+On the routed top, sign-off reads 1.57% on VDD and 1.53% on VSS at
+u_calendar_2.u_parked_1, against 1.8% (run top-10). The own check on the
+same database reads 1.33% and 1.26% over the pads and 1.55% and 1.53% at
+sign-off's feed points. On this grid it reads the drop up to 0.24% low over
+the pads, where on release 1.0's grid it read it 0.04% high.
 
 First synthesis
 ---------------

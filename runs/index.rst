@@ -337,6 +337,27 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
      - 
      - 
      - 
+   * - top-09 row between bump rows
+     - 10e5950
+     - top
+     - clock tree; own IR 1.64% VDD at the SRAMs' Liberty power, not routed
+     - +3.0 flow
+     - 0
+     - 
+     - 407 trial
+     - 
+     - 
+   * - top-10 wide SRAM straps
+     - bf6c971
+     - top
+     - routed; sign-off power, ir, placement, routing and slack pass (ir
+       1.57% VDD, 1.53% VSS, tiles unpowered)
+     - +11.1 sign-off, +1.8 flat (func)
+     - 0
+     - +10.7 sign-off (FF), +10.7 flat (FF)
+     - 507 trial, 2,034 after repair (419 in the band)
+     - 0 (router)
+     - 21,056
 
 Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``top-02-five-lanes.rst``, ``checks-01.rst``, ``tile-03-routed.rst``,
@@ -348,4 +369,5 @@ Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``checks-09-top-mutants.rst``, ``checks-10-survivors.rst``,
 ``checks-11-views.rst``, ``checks-12-ir.rst``, ``checks-13-reset.rst``,
 ``checks-14-shift.rst``, ``tile-07-signoff.rst``, ``top-08-signoff.rst``,
-``checks-15-final.rst``, ``checks-16-rule.rst``, ``release-1.0.rst``.
+``checks-15-final.rst``, ``checks-16-rule.rst``, ``release-1.0.rst``,
+``top-09-row.rst``, ``top-10-straps.rst``.

@@ -38,6 +38,17 @@ drop maps, the port clock target and the calendar rule checker with their
 scripts, and run the CI steps side by side. None changes the RTL, the constraints, the flow or the
 sign-off configuration.
 
+## Release 1.1, in progress
+
+The SRAM row now lies midway between the two northmost bump rows and the
+SRAMs' M5 straps are 0.312 um wide (runs top-09 and top-10, the plan's
+section SRAM row against the bumps). On the routed top, sign-off's ir passes
+at the SRAMs' Liberty power (1.57% on VDD and 1.53% on VSS against 1.8%,
+with the tiles unpowered in that run), as do its placement, routing, slack
+and power checks (run top-10), so the ir row has left `signoff/pending`. The
+fresh-clone sign-off of release 1.1 has not run yet. The figures below are
+still release 1.0's.
+
 ## Targets and results
 
 All figures come from the build of release 1.0 (commit 3d3058f), whose
