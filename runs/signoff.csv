@@ -10,7 +10,7 @@ hash_complex,excepted_endpoints,0
 hash_complex,exceptions,2
 hash_complex,hold_slack_ns,0.010687
 hash_complex,period_ns,0.952
-hash_complex,power_mw,355.474
+hash_complex,power_mw,354.274
 hash_complex,setup_slack_ns,0.011098
 hash_complex,synth_cells,78056
 hash_complex,timed_endpoints,109282
