@@ -208,8 +208,9 @@ the commit that adds the testbench.
        straps take 0.312 um (the plan, section SRAM row against the bumps).
      - sign-off ir, own IR check at the Liberty's power (pads and sign-off's
        feed points) and at 1.2 mW an SRAM
-     - closed: sign-off's ir passes on the routed top, 1.57% on ``VDD`` and
-       1.53% on ``VSS`` at u_calendar_2.u_parked_1 (run top-10)
+     - closed: sign-off's ir passes, 1.58% on ``VDD`` and 1.54% on ``VSS``
+       at u_calendar_2.u_parked_1, in the whole run that signs the top off
+       (run top-11; 1.57% and 1.53% with the tiles unpowered, run top-10)
    * - Q1
      - With the row lowered, 81 um of band lie under it, less than the 84 um
        that the plan derives for the crossbars' buses on M4 and M6. The

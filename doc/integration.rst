@@ -9,16 +9,18 @@ north edge. The stage ports lie on the north edge, and clock, reset and scan
 on the south edge. What the ports do, cycle by cycle, is given in the
 interface specification, and the floorplan and clocking in the plan.
 
-This note describes release 1.0 (commit 3d3058f). The tile is signed off
-(run tile-07). The top is **not signed off**. Its whole sign-off run ends
-SIGNOFF OPEN with 29 checks passing and the static drop open on a row whose
-reason begins with ``tool:`` (run top-08, see SRAM power and Known limits).
+This note describes release 1.1 (commit fbd78a2). Both levels are signed
+off: SIGNOFF PASS for the tile (run tile-08) and for the top (run top-11),
+and both pass the release bars (run release-1.1). Release 1.0 (commit
+3d3058f) left the top open on its static drop at the SRAMs' Liberty power.
+Release 1.1 moves the SRAM row between two bump rows and widens the SRAMs'
+M5 straps (see SRAM row), and changes no port, constraint or RTL.
 
 Ports
 -----
 
 All signal pins are 0.024 x 0.2 um rectangles on M5 at the die edge. Pin
-positions are those of the routed DEF of release 1.0 (run checks-15).
+positions are those of the routed DEF of release 1.1 (run checks-17).
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +149,11 @@ mean arrival given under Clock. A 0 ps minimum means that hold at
 the ports assumes no input changes before that mean arrival.
 
 Both modes pass setup and hold at SS, TT and FF in sign-off with these
-budgets (run top-08). The margin on the stage inputs is small, because the
-control bits of every port go straight to the reservation unit in the middle
-of the band. The worst setup path in ``func`` at SS is ``s2_req_valid`` to
-``u_reserve.lookup[2]`` at +11.2 ps, and the worst output hold at FF has
-+60.4 ps (run top-08).
+budgets (run top-11). The margin on the stage inputs is small, because the
+key and control bits of every port reach their registers through hold
+buffers. The worst setup path in ``func`` at SS is ``s1_req_key[378]`` to
+``u_port_1.key_q[378]`` at +11.1 ps (run top-11). The worst hold at FF is
++10.7 ps, inside the reservation unit.
 
 Clock
 -----
@@ -169,7 +171,7 @@ stage ports. The table gives the clock arrival at those registers, taken
 from ``clk`` as the midpoint of early and late arrival: the first registers
 that each stage's inputs reach and the registers that drive its outputs.
 These figures come from ``make check-port-clock`` on the final netlists
-and SPEF of release 1.0 (run checks-15), which links the flat hierarchy as
+and SPEF of release 1.1 (run checks-17), which links the flat hierarchy as
 the flat timing check does.
 
 .. list-table::
@@ -183,60 +185,63 @@ the flat timing check does.
    * - 0
      - input
      - 416
-     - 443.6 to 486.0
-     - 290.0 to 308.5
+     - 498.7 to 512.4
+     - 310.6 to 326.0
    * - 0
      - output
      - 155
-     - 456.0 to 486.1
-     - 294.5 to 306.6
+     - 502.4 to 518.4
+     - 319.3 to 327.5
    * - 1
      - input
      - 416
-     - 457.3 to 486.0
-     - 293.5 to 308.5
+     - 493.5 to 512.8
+     - 309.1 to 326.0
    * - 1
      - output
      - 155
-     - 457.9 to 482.4
-     - 293.3 to 305.2
+     - 503.8 to 511.4
+     - 320.1 to 323.7
    * - 2
      - input
      - 416
-     - 456.2 to 486.0
-     - 285.8 to 308.5
+     - 499.8 to 524.4
+     - 313.8 to 333.4
    * - 2
      - output
      - 155
-     - 470.6 to 495.8
-     - 299.8 to 316.8
+     - 503.5 to 507.7
+     - 317.2 to 321.6
    * - 3
      - input
      - 416
-     - 439.1 to 486.0
-     - 289.5 to 308.5
+     - 497.3 to 520.1
+     - 311.9 to 328.7
    * - 3
      - output
      - 155
-     - 455.0 to 464.8
-     - 294.1 to 299.1
+     - 505.1 to 508.4
+     - 318.5 to 325.4
    * - all
      - both
      - 2,260
-     - 439.1 to 495.8
-     - 285.8 to 316.8
+     - 493.5 to 524.4
+     - 309.1 to 333.4
 
 The port delays count from the mean arrival at every flop of the block,
-453.5 ps at SS and 287.5 ps at FF in the same session. A neighbor whose
+498.4 ps at SS and 313.2 ps at FF in the same session. A neighbor whose
 registers at a stage port are clocked at that mean arrival meets the block
 under exactly the budgets above. Behind each stage's inputs lie its port
 registers (406 flops) and flops of the reservation unit, eight of which all
-four stages share. The spread at the port registers is 56.7 ps at SS and
-31.0 ps at FF. With the 5% derates the early arrival falls to 407.0 ps at
-SS and 266.0 ps at FF, and the late arrival rises to 531.2 ps and 338.7 ps.
+four stages share. The spread at the port registers is 30.9 ps at SS and
+24.3 ps at FF. With the 5% derates the early arrival falls to 458.9 ps at
+SS and 288.3 ps at FF, and the late arrival rises to 562.8 ps and 356.7 ps.
+Release 1.1's tree reaches these registers about 45 ps later than release
+1.0's did (439.1 to 495.8 ps at SS), since the tree builder gave its root
+net two more levels.
 
 For the whole block the flat timing check gives the following (run
-checks-15, equal to runs checks-06 and checks-08).
+checks-17).
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +252,12 @@ checks-15, equal to runs checks-06 and checks-08).
      - FF
    * - insertion at every flop
      - at most 650 ps
-     - 426.5 to 498.4 ps
-     - 270.0 to 321.6 ps
+     - 470.1 to 532.0 ps
+     - 295.9 to 339.8 ps
    * - skew across the hierarchy
      - at most 120 ps
-     - 71.9 ps
-     - 51.5 ps
+     - 61.9 ps
+     - 43.8 ps
    * - skew inside a tile
      - at most 60 ps
      - 22.0 ps
@@ -288,7 +293,7 @@ The block is full scan with 40 chains. No chain crosses between the top and
 a tile, and none needs a lockup latch. Each link is taken from the flop's
 ``QN``, so a chain with an odd number of flops inverts between ``scan_in``
 and ``scan_out``. The lengths below were counted by the scan shift check's
-trace of the routed netlists (run checks-15).
+trace of the routed netlists (run checks-17).
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +326,7 @@ The tester must hold ``scan_en`` high through shift. Every flop then takes
 its scan input, and every clock gate is held open through its test enable.
 ``scan_en`` is the only test control, and it must be held low in
 functional operation. The scan shift simulation flushes all 40 chains with
-``rst_n`` high and the functional inputs at 0 (run checks-15), so the
+``rst_n`` high and the functional inputs at 0 (run checks-17), so the
 tester should hold ``rst_n`` high during shift. Capture is not simulated,
 and no test patterns are delivered with the block.
 
@@ -339,15 +344,15 @@ die, 35 bumps of each net, with 16 um pads. The bump at 35.5, 28.2 um is
 ``VDD``. Two M9 straps of a bump's own net lie under its pad. The tile
 pitch is no multiple of 50 um, so each tile copy meets the bumps at its own
 phase, and every copy has two ``VDD`` and two ``VSS`` bumps over it (the
-power-grid step's bump report, run checks-15). The
+power-grid step's bump report, run checks-17). The
 bump map is given in the picture ``doc/bump_map.png`` and its table.
 
 The block's drop limit is 3% per rail at 1.25 times the peak workload's
 power. It is shared out as 0.6% to the tile and 1.8% to the top at the
-workload's own power (the plan, section Power). The own IR check reads a sum
-of 0.68 to 0.99% at the tile copies and at most 0.96% at the top's own cells
-(run checks-15). The workload draws 276.1 mW at TT and 229.3 mW at SS, with
-each SRAM counted as 1.2 mW (run checks-15).
+workload's own power (the plan, section Power). At 1.2 mW an SRAM the own IR
+check reads a sum of 0.68 to 0.99% at the tile copies and at most 0.78% at
+the top's own cells (run checks-17). The workload draws 274.4 mW at TT and
+228.1 mW at SS, with each SRAM counted as 1.2 mW (run checks-17).
 
 SRAM power
 ~~~~~~~~~~
@@ -355,19 +360,75 @@ SRAM power
 The specification counts each SRAM macro as 1.2 mW, 28.8 mW for the 24. The
 kit's SRAM Liberty states 5.78 mW a macro at the workload, 138.8 mW for the
 24 (run checks-12), almost five times as much. The own power and IR checks
-count the specification's 1.2 mW. The sign-off command takes the macros'
-power from their Liberty, which is why the top's static-drop check stays
-open on a row of ``signoff/pending`` whose reason begins with ``tool:``.
+count the specification's 1.2 mW by default, and the sign-off command takes
+the macros' power from their Liberty. The top holds its 1.8% share at both.
 
-At the Liberty's power, sign-off reads 2.07% on ``VDD`` and 1.93% on
-``VSS`` at the parked-result SRAMs along the north edge, against the top's
-1.8% (runs checks-12 and top-08). Most of it (70 to 78%) lies in the M8 and
-M9 mesh between bumps of the net. Sign-off's map is
-``doc/ir_top_signoff.png`` and the own check's ``doc/ir_top.png``, VDD on
-the left and VSS on the right, each scaled to the top's 1.8%. At 1.2 mW an SRAM the own check reads 0.96% at the
-top's cells and at most 0.99% summed at a tile copy, 1.23% at 1.25 times the
-workload's power against 3%. Where the chip has the SRAMs' real power, the
-drop should be run again with it.
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM power
+     - Analysis
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Liberty, 5.78 mW
+     - sign-off
+     - 1.58%
+     - 1.54%
+     - top-11
+   * - Liberty, 5.78 mW
+     - own check, fed over the pads
+     - 1.33%
+     - 1.26%
+     - checks-17
+   * - Liberty, 5.78 mW
+     - own check, fed at sign-off's points
+     - 1.55%
+     - 1.53%
+     - checks-17
+   * - 1.2 mW
+     - own check, fed over the pads
+     - 0.78%
+     - 0.72%
+     - checks-17
+
+The worst points at the Liberty's power are parked-result SRAMs
+(u_calendar_2.u_parked_1 and u_calendar_1.u_parked_1). At 1.2 mW an SRAM the
+own check reads at most 0.99% summed at a tile copy, and 1.23% at 1.25 times
+the workload's power against 3%. Sign-off's map is
+``doc/ir_top_signoff.png`` and the own check's at 1.2 mW
+``doc/ir_top.png``, ``VDD`` on the left and ``VSS`` on the right, each
+scaled to the top's 1.8%. Where the chip has the SRAMs' real power, the drop
+should be run again with it.
+
+SRAM row
+~~~~~~~~
+
+The 24 SRAMs stand in one row across the band, six for each stage, with the
+row's centre line at 303.2 um, midway between the bump rows at 278.2 and
+328.2 um. Each pair holds a parked-result macro (``fakeregfile_64x64``,
+8.36 x 28.0 um, mirrored so that its pins face east) and a recirculation
+macro (``fakeregfile_128x64``, 8.36 x 33.6 um, unturned, pins facing west).
+The table gives each macro's lower-left corner in the routed DEF (run checks-17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parked, pairs 0 to 2 (x, um; y 289.44 um, MY)
+     - Recirculation, pairs 0 to 2 (x, um; y 287.28 um, R0)
+   * - 0
+     - 22.464, 50.544, 80.784
+     - 41.504, 69.584, 97.664
+   * - 1
+     - 152.064, 182.304, 210.384
+     - 171.104, 199.184, 229.424
+   * - 2
+     - 283.824, 311.904, 339.984
+     - 300.704, 330.944, 359.024
+   * - 3
+     - 413.424, 441.504, 471.744
+     - 430.304, 460.544, 488.624
 
 Routing layers
 --------------
@@ -389,7 +450,7 @@ Routing layers
      - each SRAM blocks M1 to M4, and only M7 passes over a tile
 
 M8 and M9 carry power only. The routed top has no signal wire on either
-(DEF of run checks-15), and the chip must route no signal over the block,
+(DEF of run checks-17), and the chip must route no signal over the block,
 whose M1 to M7 are its own and whose M8 and M9 hold the mesh under the
 bumps.
 
@@ -431,8 +492,8 @@ mode's constraints without the driving cells. ``make views-tile`` and
      - ``hash_tile.odb``, ``hash_tile.def``
      - ``hash_complex.odb``, ``hash_complex.def``
 
-The top's SS Liberty agrees with flat timing of the routed top within 3.72 ps
-at every port (``make check-top-liberty``, run checks-11). The SDC copies
+The top's SS Liberty agrees with flat timing of the routed top within 3.64 ps
+at every port (``make check-top-liberty``, run checks-17). The SDC copies
 source the port-budget helper that the sign-off command installs, so they
 load only where it is installed.
 
@@ -444,11 +505,13 @@ Known limits
   place of the 5% of the other cells.
 - The SS, TT and FF parasitics come from one set of extraction rules, and
   the three SPEF files of each level are identical (build of run
-  checks-15).
-- Open items stand in ``signoff/pending``. Where a row's reason begins with
-  ``tool:``, the sign-off command is at fault and an own check stands in.
-  The top's static drop is such a row (see SRAM power).
-- The top is not signed off (SIGNOFF OPEN, run top-08). The tile is signed
-  off (SIGNOFF PASS, run tile-07).
+  checks-17).
+- ``signoff/pending`` is empty in release 1.1. A row whose reason begins
+  with ``tool:`` would mark an item that the sign-off command cannot judge,
+  with an own check standing in.
+- The drop at the SRAMs' Liberty power has 0.22% of margin in
+  sign-off. The own check read it up to 0.24% low on this grid before
+  routing (run top-10), so a change near the SRAM row should be judged by
+  sign-off's ir.
 - The clock arrivals at the port registers come from the flat netlists and
-  SPEF of release 1.0 (run checks-15), not from a sign-off report.
+  SPEF of release 1.1 (run checks-17), not from a sign-off report.

@@ -358,6 +358,46 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
      - 507 trial, 2,034 after repair (419 in the band)
      - 0 (router)
      - 21,056
+   * - tile-08 sign-off
+     - fbd78a2, fresh clone
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +39.2 sign-off
+     - 0
+     - +9.8 (FF) sign-off
+     - 
+     - 0 (signoff routing and drc)
+     - 7,677.5
+   * - top-11 sign-off
+     - fbd78a2, fresh clone
+     - top
+     - whole sign-off, SIGNOFF PASS (ir 1.58% VDD, 1.54% VSS)
+     - +11.1 sign-off
+     - 0
+     - +33.7 (SS), +10.7 (FF) sign-off
+     - 
+     - 0 (signoff routing and drc)
+     - 21,056 own cells
+   * - checks-17 final
+     - fbd78a2, fresh clone
+     - both
+     - own checks on the release build, report excerpts, maps
+     - +1.8 flat (func)
+     - 0
+     - +33.9 (SS), +10.7 (FF) flat
+     - 
+     - 
+     - 
+   * - release-1.1
+     - fbd78a2
+     - both
+     - release bars: tile PASS, top not finished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``top-02-five-lanes.rst``, ``checks-01.rst``, ``tile-03-routed.rst``,
@@ -370,4 +410,5 @@ Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``checks-11-views.rst``, ``checks-12-ir.rst``, ``checks-13-reset.rst``,
 ``checks-14-shift.rst``, ``tile-07-signoff.rst``, ``top-08-signoff.rst``,
 ``checks-15-final.rst``, ``checks-16-rule.rst``, ``release-1.0.rst``,
-``top-09-row.rst``, ``top-10-straps.rst``.
+``top-09-row.rst``, ``top-10-straps.rst``, ``tile-08-signoff.rst``,
+``top-11-signoff.rst``, ``checks-17-final.rst``, ``release-1.1.rst``.

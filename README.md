@@ -11,87 +11,83 @@ SRAM macros hold parked results and recirculation contexts.
 ![Routed top level](doc/layout.png)
 
 The routed top level (521.0 x 356.4 um): the band along the north edge with
-the 24 SRAMs near its top, the reservation unit in its upper middle and the
-crossbars below, and the eight tiles in two rows, with the south row's wires
-crossing the north row on M7. The picture comes from the top flow's picture
-step (`flow/hash_complex/picture.tcl`), scaled by `make doc-picture`.
+the 24 SRAMs in a row across it, midway between two bump rows, the
+reservation unit in its upper middle and the crossbars below, and the eight
+tiles in two rows, with the south row's wires crossing the north row on M7.
+The picture comes from the top flow's picture step
+(`flow/hash_complex/picture.tcl`), scaled by `make doc-picture`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3d3058f. On a fresh clone of it with an empty build
-folder, `make all signoff` rebuilt both levels and gave:
+Release 1.1 is commit fbd78a2. The previous release, 1.0, is commit
+3d3058f. On a fresh clone of release 1.1 with an empty build folder,
+`make all signoff` rebuilt both levels and gave:
 
-- **Tile: signed off.** SIGNOFF PASS in the whole run (run tile-07) and in
-  the `--release` run (run release-1.0).
-- **Top: not signed off.** SIGNOFF OPEN, with 29 checks passing and only
-  `ir` open on its `tool:` row in `signoff/pending` (run top-08). The
-  sign-off command takes each SRAM's power from the kit's Liberty (5.78 mW
-  at the workload) and cannot count the specification's 1.2 mW an SRAM, so
-  it reads 2.07% on VDD and 1.93% on VSS against the top's 1.8% share. The
-  own IR check at 1.2 mW an SRAM passes (0.96% at the top's cells, at most
-  0.99% summed at a tile copy). The `--release` run refuses the top on that
-  row (run release-1.0).
-- All own checks passed on the same databases (run checks-15).
+- **Tile: signed off.** SIGNOFF PASS in the whole run (run tile-08).
+- **Top: signed off.** SIGNOFF PASS in the whole run (run top-11), with the
+  static drop held at the SRAMs' Liberty power (1.58% on VDD and 1.54% on
+  VSS against 1.8%).
+- All own checks passed on the same databases (run checks-17), among them
+  the own IR check at the specification's 1.2 mW an SRAM and the per-copy
+  table at 1.25 times the workload's power.
 
-Later commits add the run records and documents, the report excerpts, the
-drop maps, the port clock target and the calendar rule checker with their
-scripts, and run the CI steps side by side. None changes the RTL, the constraints, the flow or the
-sign-off configuration.
+`signoff run --release` passed on the tile (run release-1.1). The top's
+release run was stopped by the machine's memory limit, beside the whole
+run, and was started again alone; its result is not in this commit
+(run release-1.1).
 
-## Release 1.1, in progress
+Release 1.0 signed off the tile but left the top open on its drop, since
+sign-off counts each SRAM at its Liberty's 5.78 mW and read 2.07% on VDD
+against the top's 1.8%. Release 1.1 places the SRAM row midway between the
+two northmost bump rows (run top-09) and gives the SRAMs' M5 straps the
+kit's 0.312 um width (run top-10), as the plan's section SRAM row against
+the bumps describes. The RTL, the constraints, the locked limits and the
+bump map are unchanged, and `signoff/pending` is empty.
 
-The SRAM row now lies midway between the two northmost bump rows and the
-SRAMs' M5 straps are 0.312 um wide (runs top-09 and top-10, the plan's
-section SRAM row against the bumps). On the routed top, sign-off's ir passes
-at the SRAMs' Liberty power (1.57% on VDD and 1.53% on VSS against 1.8%,
-with the tiles unpowered in that run), as do its placement, routing, slack
-and power checks (run top-10), so the ir row has left `signoff/pending`. The
-fresh-clone sign-off of release 1.1 has not run yet. The figures below are
-still release 1.0's.
+Later commits add only run records and documents.
 
 ## Targets and results
 
-All figures come from the build of release 1.0 (commit 3d3058f), whose
-layout is the one of the flow of commit 761dba9, except where another run
-is named. Records are in `runs/`, and excerpts of the reports at both
-corners in `runs/reports/`. Times are at SS unless noted.
+All figures come from the build of release 1.1 (commit fbd78a2), except
+where another run is named. Records are in `runs/`, and excerpts of the
+reports at both corners in `runs/reports/`. Times are at SS unless noted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup, tile | 952 ps period | +39.2 ps (func), +5,860 ps (shift) | tile-07 |
-| hold, tile, at FF | no violation | +9.8 ps in both modes | tile-07 |
-| setup and hold, top with the tile's views | no violation in either mode at SS and FF | 36 of 36 items pass; setup +11.2 ps, hold at FF +11.2 ps | top-08 |
-| setup, whole block, flat | 952 ps period | +9.1 ps (func), +4,231.8 ps (shift) | checks-15 |
-| hold, whole block, flat | no violation at SS and FF | +32.8 ps at SS, +10.7 ps at FF, both modes | checks-15 |
-| scan chain hops, flat | no violation | hold +10.7 ps at FF, setup +6,595 ps at SS | checks-15 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile-07 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, ir open on a `tool:` row | top-08 |
-| static IR drop, top, sign-off | 1.8% share | 2.07% VDD, 1.93% VSS at the SRAMs' Liberty power (5.78 mW each): open, `tool:` row | top-08 |
-| static IR drop, top, own check | 1.8% share, SRAMs at 1.2 mW | 0.96% VDD, 0.80% VSS at the top's cells | checks-15 |
-| static IR drop, sum at each tile copy | 2.4% at the workload, 3% at 1.25 x | 0.68 to 0.99%; at most 1.23% at 1.25 x | checks-15 |
-| IR share, tile | 0.6% | sign-off 0.32% VDD, 0.29% VSS; own 0.45% and 0.38% | tile-07, checks-15 |
-| clock insertion | at most 650 ps to any flop | 426.5 to 498.4 ps (SS), 270.0 to 321.6 ps (FF) | checks-15 |
-| clock skew | 120 ps across the hierarchy, 60 ps in a tile | 71.9 ps and 22.0 ps (SS), 51.5 ps and 12.5 ps (FF) | checks-15 |
-| throughput | 4.2 lookups/ns | 4.2017 in the workload's steady window | top-08 |
-| testbench | every run passes | 15 of 15 items on the RTL; the workload on both final netlists | top-08 (bench, gatesim) |
-| coverage | 90% of lines and branches | top 100% of lines and branches; tile 100% | top-08, tile-07 |
-| mutants | 85% of 30, 70% of 20 in control | tile 29 of 30, 20 of 20; top 27 of 30, 18 of 20 | tile-07, top-08 |
-| no control output unknown after reset | none | none, also from three random start states | checks-15 (xcheck) |
-| reset length | 2 cycles, derived | a 1-cycle reset returns a result from before it | checks-15 (reset-length), checks-13 |
-| scan shift | every chain | 4 of 4 tile chains, 40 of 40 top chains | checks-15 |
-| equivalence | final netlist equal to RTL | both levels proved | CI of commit b416d37, sign-off equiv (tile-07, top-08) |
-| SLVT share | at most 25% | 0% of 547,142 cells | checks-15 |
-| power at the workload | report | TT 276.1 mW (top 80.5, each tile 20.8 to 20.9, SRAMs 28.8 at 1.2 mW); SS 229.3 mW; sign-off 355.5 mW at the SRAMs' Liberty power | checks-15, top-08 |
-| router violations | none | 0 at both levels | tile-07, top-08 |
-| kit DRC deck | no marker outside the rules that stock blocks break | 0 at both levels | tile-07, top-08 |
-| global route | no overflow | tile 0; top 2,129 before repair, routed clean | flow of 761dba9 |
-| tile cells | about 32,000 | 39,646 at synthesis, 49,961 placed without taps and fill | tile-07 |
-| top cells of its own | about 40,000 | 78,056 at synthesis, 147,454 placed | top-08 |
+| setup, tile | 952 ps period | +39.2 ps (func), +5,860 ps (shift) | tile-08 |
+| hold, tile, at FF | no violation | +9.8 ps in both modes | tile-08 |
+| setup and hold, top with the tile's views | no violation in either mode at SS and FF | 36 of 36 items pass; setup +11.1 ps, hold at FF +10.7 ps | top-11 |
+| setup, whole block, flat | 952 ps period | +1.8 ps (func), +4,010.1 ps (shift) | checks-17 |
+| hold, whole block, flat | no violation at SS and FF | +33.9 ps at SS, +10.7 ps at FF, both modes | checks-17 |
+| scan chain hops, flat | no violation | hold +10.7 ps at FF, setup +6,595 ps at SS | checks-17 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile-08 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-11 |
+| static IR drop, top, sign-off | 1.8% share | 1.58% VDD, 1.54% VSS at the SRAMs' Liberty power (5.78 mW each) | top-11 |
+| static IR drop, top, own check | 1.8% share | 0.78% VDD, 0.72% VSS at 1.2 mW an SRAM; 1.33% and 1.26% at the Liberty's power | checks-17 |
+| static IR drop, sum at each tile copy | 2.4% at the workload, 3% at 1.25 x | 0.68 to 0.99%; at most 1.23% at 1.25 x | checks-17 |
+| IR share, tile | 0.6% | sign-off 0.32% VDD, 0.29% VSS; own 0.45% and 0.38% | tile-08, checks-17 |
+| clock insertion | at most 650 ps to any flop | 470.1 to 532.0 ps (SS), 295.9 to 339.8 ps (FF) | checks-17 |
+| clock skew | 120 ps across the hierarchy, 60 ps in a tile | 61.9 ps and 22.0 ps (SS), 43.8 ps and 12.5 ps (FF) | checks-17 |
+| throughput | 4.2 lookups/ns | 4.2017 in the workload's steady window | top-11 |
+| testbench | every run passes | 15 of 15 items on the RTL; the workload on both final netlists | top-11 (bench, gatesim) |
+| coverage | 90% of lines and branches | top 100% of lines and branches; tile 100% | top-11, tile-08 |
+| mutants | 85% of 30, 70% of 20 in control | top 90% and 90%; tile passes | top-11, tile-08 |
+| no control output unknown after reset | none | none, also from three random start states | checks-17 (xcheck) |
+| reset length | 2 cycles, derived | a 1-cycle reset returns a result from before it | checks-17 (reset-length), checks-13 |
+| scan shift | every chain | 4 of 4 tile chains, 40 of 40 top chains | checks-17 |
+| equivalence | final netlist equal to RTL | both levels proved | CI of commit ef89b49, sign-off equiv (tile-08, top-11) |
+| SLVT share | at most 25% | 0% of 541,155 cells | checks-17 |
+| power at the workload | report | TT 274.4 mW (top 78.8, each tile 20.8 to 20.9, SRAMs 28.8 at 1.2 mW); SS 228.1 mW; sign-off 354.3 mW at the SRAMs' Liberty power | checks-17, top-11 |
+| router violations | none | 0 at both levels | tile-08, top-11 |
+| kit DRC deck | no marker outside the rules that stock blocks break | 0 at both levels | tile-08, top-11 |
+| global route | no overflow | tile 0; top 2,034 before repair, 419 of it in the band, routed clean | top-10 |
+| tile cells | about 32,000 | 39,646 at synthesis, 49,961 placed without taps and fill | tile-08 |
+| top cells of its own | about 40,000 | 78,056 at synthesis, 141,467 placed | top-11 |
 | tile utilization at start | 62% | 62.0% (72.0% routed) | checks-15, tile-07 |
-| channels between tiles | at most 12 um | 11.66 um (columns), 11.61 um (rows) | checks-15 |
-| outline | about 3:2, long side north; goals 10,940 and 185,700 um2 | 521.0 x 356.4 um (1.46), 185,681.5 um2; tile 10,937.9 um2 | top-08, tile-07 |
+| channels between tiles | at most 12 um | 11.66 um (columns), 11.61 um (rows) | top-10 |
+| outline | about 3:2, long side north; goals 10,940 and 185,700 um2 | 521.0 x 356.4 um (1.46), 185,681.5 um2; tile 10,937.9 um2 | top-11, tile-08 |
 | layers | tiles M1 to M6, top M1 to M7 | as specified | sign-off routing |
-| CI from a fresh clone | passes, about 30 minutes | 9 of 9 steps in 1,736 s (commit b416d37, beside a sign-off run) | `.ci/run` |
+| CI from a fresh clone | passes, about 30 minutes | 9 of 9 steps in 2,428 s (commit ef89b49, beside three sign-off runs) | `.ci/run` |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -106,13 +102,24 @@ estimates.
   checks (scan shift, four-state reset and reset length, flat timing in both
   modes, SLVT share, floorplan, per-copy IR drop with maps, power at TT and
   SS).
-- The tile is signed off (SIGNOFF PASS, runs tile-07 and release-1.0).
-- The top is not signed off. It is open only on `hash_complex:ir`, whose
-  reason in `signoff/pending` begins with `tool:` (see Release 1.0). The
-  own IR check stands in for it and passes.
+- Both levels are signed off (SIGNOFF PASS, runs tile-08 and top-11). The
+  tile passes the release bars. The top's release run has not finished
+  (run release-1.1).
+- Open: nothing in `signoff/pending`. The top's `--release` run and the
+  weaknesses below stay open.
 - Weaknesses:
-  - The top's clock tree is up to 16 levels deep and spends about 430 ps
-    before its first flop.
+  - The drop at the SRAMs' Liberty power has 0.22% of margin in
+    sign-off. On this grid the own IR check reads up to 0.24% lower than
+    sign-off (run top-10), where on release 1.0's it read 0.04% higher, and
+    the cause was not traced.
+  - The top's clock tree spends 470 to 532 ps before a flop at SS, about
+    45 ps more than release 1.0's, since the tree builder gave its root net
+    16 levels in place of 14.
+  - The worst flat setup path is top chain 35's last flop to `scan_out[35]`
+    in mode func, at +1.8 ps against the port budget counted from the flat
+    mean arrival. The top with the tile's views gives it +10.2 ps.
+  - The band's global route overflows by 419 under the reservation unit
+    before repair (114 in release 1.0). Detailed routing is clean.
   - The SRAM views are typical only, and the SS and FF parasitics come from
     one set of extraction rules.
   - The equivalence proofs pair registers freely and leave the scan outputs
@@ -128,6 +135,9 @@ estimates.
   - Sign-off's drc runs the deck on 382 of the top's 1,908 windows and 36
     of the tile's 120.
   - The testbench's runs still repeat some blocks of the same shape.
+  - CI took 2,428 s from a fresh clone of commit ef89b49, beside three
+    sign-off runs, over its 30-minute aim. No run on an idle machine was
+    made.
 
 ## Using it
 
