@@ -97,6 +97,17 @@ check-ir-feed-bad: $(CHECK_TOP_DATABASE)
 	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/ir_top.tcl > $(CHECKS)/ir/feed_bad/ir.log 2>&1; \
 	grep '^FAIL' $(CHECKS)/ir/feed_bad/ir.log; grep -q '^FAIL IR drop, top: no VSS source (points)' $(CHECKS)/ir/feed_bad/ir.log
 
+# The top's own IR check with sign-off's per-instance power, at sign-off's feed points.
+.PHONY: check-ir-signoff-power
+check-ir-signoff-power: $(CHECKS)/ir/signoff_power/power.tsv $(CHECK_TOP_DATABASE)
+	@DATABASE=$(CHECK_TOP_DATABASE) BUMPS=$(CHECK_BUMPS) POWER_TABLE=$(CHECKS)/ir/signoff_power/power.tsv \
+	TILE_VIEWS=$(CHECK_TILE_VIEWS) RESISTANCE=$(CHECK_IR_RESISTANCE) FEED=points \
+	FEED_POINTS=$(CHECK_FEED_POINTS) OUT=$(CHECKS)/ir/signoff_power \
+	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit checks/ir_top.tcl > $(CHECKS)/ir/signoff_power/ir.log 2>&1; \
+	status=$$?; grep -E '^IR drop, top: .*(sources|mW)|Percentage drop' $(CHECKS)/ir/signoff_power/ir.log; \
+	if [ $$status -ne 0 ] || ! [ -s $(CHECKS)/ir/signoff_power/drops.tsv ]; then \
+	  grep '^FAIL' $(CHECKS)/ir/signoff_power/ir.log || echo "FAIL IR drop, top: see $(CHECKS)/ir/signoff_power/ir.log"; exit 1; fi
+
 $(CHECKS)/ir/tile/drops.tsv: check-power $(CHECK_TILE_DATABASE)
 	@mkdir -p $(@D)
 	@DATABASE=$(CHECK_TILE_DATABASE) POWER_TABLE=$(CHECKS)/power/instances.tsv RESISTANCE=$(CHECK_IR_RESISTANCE) OUT=$(@D) \
