@@ -63,6 +63,32 @@ CHECK_FEED_POINTS ?= $(BUILD)/hash_complex/bump_sources.toml
 check-ir: $(CHECKS)/ir/top/drops.tsv $(CHECKS)/ir/tile/drops.tsv
 	$(PYTHON) checks/ir_report.py $(CHECKS)/ir/top $(CHECKS)/ir/tile $(CHECKS)/ir --bumps $(CHECK_BUMPS)
 
+# SIGN-OFF'S CURRENT IN THE OWN IR CHECK
+# The top's own IR check run with the per-instance power of both levels' sign-off runs and at
+# sign-off's feed points (check-ir-signoff-power, in tools/checks.mk), so that the own analysis
+# and sign-off's draw the same current and differ only in their resistance model.
+SIGNOFF_TOP_POWER ?= $(BUILD)/signoff/hash_complex/power/instances.tsv
+SIGNOFF_TILE_POWER ?= $(BUILD)/signoff/hash_tile/power/instances.tsv
+
+$(CHECKS)/ir/signoff_power/power.tsv: $(SIGNOFF_TOP_POWER) $(SIGNOFF_TILE_POWER) checks/power_table.py
+	@mkdir -p $(@D)
+	@$(PYTHON) checks/power_table.py $(SIGNOFF_TOP_POWER) $(SIGNOFF_TILE_POWER) $@ || { rm -f $@; exit 1; }
+
+# The table's writer on a small pair of tables, and its failure on a tile table without a header.
+.PHONY: check-power-table
+check-power-table:
+	@mkdir -p $(CHECKS)/power_table
+	@$(PYTHON) checks/power_table.py tests/cases/power_table/top.tsv tests/cases/power_table/tile.tsv \
+	  $(CHECKS)/power_table/good.tsv
+	@[ "$$(grep -c '^u_tile_[01]/_7_	3.001e-06$$' $(CHECKS)/power_table/good.tsv)" = 2 ] \
+	  || { echo "FAIL power table: tile copies not expanded"; exit 1; }
+	@if $(PYTHON) checks/power_table.py tests/cases/power_table/top.tsv tests/cases/power_table/tile_no_header.tsv \
+	  $(CHECKS)/power_table/bad.tsv > $(CHECKS)/power_table/bad.log; then \
+	  echo "FAIL power table: a tile table without a header passed"; exit 1; fi
+	@grep -q '^FAIL power table: .* has no power header' $(CHECKS)/power_table/bad.log \
+	  || { echo "FAIL power table: wrong failure on the bad input"; exit 1; }
+	@echo "PASS power table: good pair written, bad input refused"
+
 # GATE ON THE ROUTED LEVELS
 # Judges each level's final files as they stand; the flow stages that make them run ahead of it.
 FLOW_GATE := $(BUILD)/gate
