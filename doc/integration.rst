@@ -510,8 +510,10 @@ Known limits
   with ``tool:`` would mark an item that the sign-off command cannot judge,
   with an own check standing in.
 - The drop at the SRAMs' Liberty power has 0.22% of margin in
-  sign-off. The own check read it up to 0.24% low on this grid before
-  routing (run top-10), so a change near the SRAM row should be judged by
-  sign-off's ir.
+  sign-off. The own check over the pads read it up to 0.24% low on this
+  grid (run top-10), so a change near the SRAM row should be judged by
+  sign-off's ir. With sign-off's current and feed points the own check
+  reads 0.05% below sign-off (``make check-ir-signoff-power``, run
+  checks-18).
 - The clock arrivals at the port registers come from the flat netlists and
   SPEF of release 1.1 (run checks-17), not from a sign-off report.

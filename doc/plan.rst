@@ -777,7 +777,10 @@ On the routed top, sign-off reads 1.57% on VDD and 1.53% on VSS at
 u_calendar_2.u_parked_1, against 1.8% (run top-10). The own check on the
 same database reads 1.33% and 1.26% over the pads and 1.55% and 1.53% at
 sign-off's feed points. On this grid it reads the drop up to 0.24% low over
-the pads, where on release 1.0's grid it read it 0.04% high.
+the pads, where on release 1.0's grid it read it 0.04% high. With sign-off's
+per-instance power and feed points (``make check-ir-signoff-power``) it reads
+1.53% and 1.49% against sign-off's 1.58% and 1.54%: the pads feed makes
+most of the gap (run checks-18).
 
 First synthesis
 ---------------

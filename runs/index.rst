@@ -398,6 +398,16 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
      - 
      - 
      - 
+   * - checks-18 IR current
+     - fbd78a2 build, scripts of the commit that adds the record
+     - top
+     - own IR check at sign-off's current: 1.53 / 1.49% against sign-off's 1.58 / 1.54%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``top-02-five-lanes.rst``, ``checks-01.rst``, ``tile-03-routed.rst``,
@@ -411,4 +421,5 @@ Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``checks-14-shift.rst``, ``tile-07-signoff.rst``, ``top-08-signoff.rst``,
 ``checks-15-final.rst``, ``checks-16-rule.rst``, ``release-1.0.rst``,
 ``top-09-row.rst``, ``top-10-straps.rst``, ``tile-08-signoff.rst``,
-``top-11-signoff.rst``, ``checks-17-final.rst``, ``release-1.1.rst``.
+``top-11-signoff.rst``, ``checks-17-final.rst``, ``release-1.1.rst``,
+``checks-18-ir-current.rst``.

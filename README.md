@@ -109,9 +109,13 @@ estimates.
   weaknesses below stay open.
 - Weaknesses:
   - The drop at the SRAMs' Liberty power has 0.22% of margin in
-    sign-off. On this grid the own IR check reads up to 0.24% lower than
-    sign-off (run top-10), where on release 1.0's it read 0.04% higher, and
-    the cause was not traced.
+    sign-off. On this grid the own IR check over the pads reads 0.25% (VDD)
+    and 0.28% (VSS) below sign-off (runs top-11, checks-17). With sign-off's
+    current and feed points it reads 1.53% and 1.49% against 1.58% and
+    1.54%, so the pads feed makes 0.21% and 0.25% of the gap. The remaining 0.05% lies in the resistances or in
+    how each analysis spreads a cell's current, and was not split further.
+    Why release 1.0's grid read the pads 0.04% above sign-off was not traced
+    (run checks-18).
   - The top's clock tree spends 470 to 532 ps before a flop at SS, about
     45 ps more than release 1.0's, since the tree builder gave its root net
     16 levels in place of 14.
@@ -173,6 +177,7 @@ equivalence proof of each level's final netlist.
 | `make xcheck`, `reset-length`, `calendar-rule` | four-state reset check from random starts, the short-reset demonstration, the calendar's late-result rule in every bench run |
 | `make check-timing`, `check-power`, `check-ir`, `check-vt`, `check-floorplan` | own checks, on the final files when given the final netlists and SPEF as `make signoff` does |
 | `make check-top-liberty`, `check-port-clock` | the top's SS Liberty against flat timing, and the clock arrival at the stage ports' registers |
+| `make check-ir-signoff-power`, `check-power-table` | the top's own IR check with sign-off's per-instance power at sign-off's feed points (after `make signoff`), and the check of its power table's writer |
 | `make doc-picture`, `doc-bumps`, `doc-ir-signoff` | the layout picture and own IR maps, the bump map and table, sign-off's drop maps |
 | `make report-excerpts` | the report excerpts in `runs/reports/` from the last `make signoff` |
 
