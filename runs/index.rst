@@ -391,7 +391,7 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
    * - release-1.1
      - fbd78a2
      - both
-     - release bars: tile PASS, top not finished
+     - release bars: tile PASS, top PASS
      - 
      - 
      - 

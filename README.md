@@ -31,10 +31,10 @@ Release 1.1 is commit fbd78a2. The previous release, 1.0, is commit
   the own IR check at the specification's 1.2 mW an SRAM and the per-copy
   table at 1.25 times the workload's power.
 
-`signoff run --release` passed on the tile (run release-1.1). The top's
-release run was stopped by the machine's memory limit, beside the whole
-run, and was started again alone; its result is not in this commit
-(run release-1.1).
+`signoff run --release` passed on both levels (SIGNOFF PASS, run
+release-1.1): on the tile, and on the top on the same fresh-clone build in
+2 hours 33 minutes, after two attempts that the memory limit and the end of
+a session stopped.
 
 Release 1.0 signed off the tile but left the top open on its drop, since
 sign-off counts each SRAM at its Liberty's 5.78 mW and read 2.07% on VDD
@@ -87,7 +87,7 @@ reports at both corners in `runs/reports/`. Times are at SS unless noted.
 | channels between tiles | at most 12 um | 11.66 um (columns), 11.61 um (rows) | top-10 |
 | outline | about 3:2, long side north; goals 10,940 and 185,700 um2 | 521.0 x 356.4 um (1.46), 185,681.5 um2; tile 10,937.9 um2 | top-11, tile-08 |
 | layers | tiles M1 to M6, top M1 to M7 | as specified | sign-off routing |
-| CI from a fresh clone | passes, about 30 minutes | 9 of 9 steps in 2,428 s (commit ef89b49, beside three sign-off runs) | `.ci/run` |
+| CI from a fresh clone | passes, about 30 minutes | 9 of 9 steps in 2,251 s (commit 3536fc3, beside the top's release run) | `.ci/run` |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -102,11 +102,9 @@ estimates.
   checks (scan shift, four-state reset and reset length, flat timing in both
   modes, SLVT share, floorplan, per-copy IR drop with maps, power at TT and
   SS).
-- Both levels are signed off (SIGNOFF PASS, runs tile-08 and top-11). The
-  tile passes the release bars. The top's release run has not finished
-  (run release-1.1).
-- Open: nothing in `signoff/pending`. The top's `--release` run and the
-  weaknesses below stay open.
+- Both levels are signed off (SIGNOFF PASS, runs tile-08 and top-11), and
+  both pass the release bars (run release-1.1).
+- Open: nothing in `signoff/pending`. The weaknesses below stay open.
 - Weaknesses:
   - The drop at the SRAMs' Liberty power has 0.22% of margin in
     sign-off. On this grid the own IR check over the pads reads 0.25% (VDD)
@@ -139,9 +137,9 @@ estimates.
   - Sign-off's drc runs the deck on 382 of the top's 1,908 windows and 36
     of the tile's 120.
   - The testbench's runs still repeat some blocks of the same shape.
-  - CI took 2,428 s from a fresh clone of commit ef89b49, beside three
-    sign-off runs, over its 30-minute aim. No run on an idle machine was
-    made.
+  - CI took 2,251 s from a fresh clone of commit 3536fc3, beside the top's
+    release run (2,428 s for commit ef89b49 beside three sign-off runs),
+    over its 30-minute aim.
 
 ## Using it
 
