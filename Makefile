@@ -23,6 +23,27 @@ include tools/checks.mk
 model:
 	$(MAKE) -C model model
 
+# ECO SOURCES
+# A change after the freeze is a patch in eco/, applied to a copy of rtl/ and tb/. The frozen
+# sources stay as they are, so the released databases still rebuild from them.
+ECO := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO)/,$(wildcard rtl/*.sv))
+ECO_TB := $(addprefix $(ECO)/,$(wildcard tb/*.sv) tb/bench.f)
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO)/applied
+
+$(ECO)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/bench.f $(ECO_PATCHES)
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	mkdir -p $(ECO)
+	cp -r rtl tb $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO) < $$patch || exit 1; done
+	sha256sum $(ECO_PATCHES) > $@
+
+$(ECO_RTL) $(ECO_TB): $(ECO)/applied
+
 # SIGN-OFF CHECKS RUN IN CI
 function:
 	$(SIGNOFF) run signoff/hash_complex.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
