@@ -146,6 +146,7 @@ FORMAL_WALL ?= 720  # outer limit in seconds, above each task's own time-out
 
 .PHONY: formal formal-room formal-tight formal-scan-low formal-scan-free formal-calendar formal-calendar-open
 .PHONY: formal-profile-path formal-profile-wide formal-profile-table formal-profile-open
+.PHONY: formal-calendar-late formal-calendar-late-release formal-calendar-eco
 
 $(FORMAL)/hash_port_mutant.sv: rtl/hash_port.sv
 	@mkdir -p $(@D)
@@ -155,8 +156,11 @@ $(FORMAL)/hash_port_mutant.sv: rtl/hash_port.sv
 	  exit 1; }
 	@sed -e 's/^module hash_port$$/module hash_port_mutant/' -e "s/\.enable\( *\)(accepted)/.enable\1(1'b1)/" $< > $@
 
-# Context 31 of the calendar with its state gate always open, as the mutant check writes it.
+# Context 31 of the calendar with its state gate always open, as the mutant check writes it. The
+# second mutant is written from the patched calendar of the ECO copy.
 $(FORMAL)/hash_calendar_mutant.sv: rtl/hash_calendar.sv
+$(FORMAL)/eco/hash_calendar_mutant.sv: $(BUILD)/eco/rtl/hash_calendar.sv
+$(FORMAL)/hash_calendar_mutant.sv $(FORMAL)/eco/hash_calendar_mutant.sv:
 	@mkdir -p $(@D)
 	@rm -f $@
 	@test "$$(grep -c '^module hash_calendar$$' $<)" = 1 && test "$$(grep -c '\.enable *(!rst_n || take\[c\] || fill\[c\]' $<)" = 1 || { \
@@ -231,6 +235,22 @@ formal-calendar: $(FORMAL)/hash_calendar_mutant.sv
 formal-calendar-open: $(FORMAL)/hash_calendar_mutant.sv
 	$(call formal_run,calendar_open,tests/formal/calendar.sby,open,FAIL,context_entry\[31\]\.context_state)
 
+# LATE RESULTS DROPPED BY THE PATCHED CALENDAR
+# The sby files take the patched calendar from the ECO copy.
+formal-calendar-late formal-calendar-eco: export ECO_DIR = $(abspath $(BUILD)/eco)
+
+formal-calendar-late: $(BUILD)/eco/applied
+	$(call formal_run,calendar_late,tests/formal/calendar_late.sby,eco,PASS)
+
+# Release 1.1's calendar fills a context that is not waiting and writes its bank word.
+formal-calendar-late-release:
+	$(call formal_run,calendar_late_release,tests/formal/calendar_late.sby,release,FAIL,context_entry\[[0-9]+\]\.unchanged)
+
+# CONTEXT 31 OF THE PATCHED CALENDAR AND ITS MUTANT, WITHOUT THE RULE
+# The patched calendar fills only a waiting context, so the rule is not assumed.
+formal-calendar-eco: $(FORMAL)/eco/hash_calendar_mutant.sv $(BUILD)/eco/applied
+	$(call formal_run,calendar_eco,tests/formal/calendar_eco.sby,,PASS)
+
 # PROFILE WRITES FROM THE DECODER TO THE TABLE
 formal-profile-path:
 	$(call formal_run,profile_path,tests/formal/profile.sby,path,PASS)
@@ -247,7 +267,8 @@ formal-profile-open: $(FORMAL)/tile_profile_table_mutant.sv
 	$(call formal_run,profile_open,tests/formal/profile.sby,open,FAIL,entry\[0\]\.profile_state)
 
 # The items run side by side, and every one runs even when another fails.
-FORMAL_ITEMS := room tight scan-low scan-free calendar calendar-open profile-path profile-wide profile-table profile-open
+FORMAL_ITEMS := room tight scan-low scan-free calendar calendar-open profile-path profile-wide profile-table profile-open \
+  calendar-late calendar-late-release calendar-eco
 FORMAL_JOBS ?= 4
 
 formal:
