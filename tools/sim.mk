@@ -107,15 +107,16 @@ reset-length: $(BENCH_BIN)
 RULE_BUILD := $(BENCH_BUILD)/rule
 RULE_BAD_BUILD := $(BENCH_BUILD)/rule_bad
 RULE_BAD_CALENDAR := $(RULE_BAD_BUILD)/hash_calendar.sv
+RULE_TB := -f tb/bench.f tb/calendar_rule.sv
 
 .PHONY: calendar-rule calendar-rule-bad
 
-# rule_bench OBJ,RTL: build the bench with the checker into OBJ from RTL and run every bench run
+# rule_bench OBJ,RTL,TB: build the bench with the checker into OBJ from RTL and TB and run every bench run
 define rule_bench
 	@mkdir -p $(1)
 	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(1)/obj -o Vhash_tb \
-	  $(BENCH_MODELS) $(2) -f tb/bench.f tb/calendar_rule.sv > $(1)/build.log 2>&1 \
+	  $(BENCH_MODELS) $(2) $(3) > $(1)/build.log 2>&1 \
 	  || { grep -E '%Error' $(1)/build.log | head -n 20; exit 1; }
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
@@ -134,7 +135,7 @@ define rule_bench
 endef
 
 calendar-rule: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/calendar_rule.sv
-	$(call rule_bench,$(RULE_BUILD),$(BENCH_RTL))
+	$(call rule_bench,$(RULE_BUILD),$(BENCH_RTL),$(RULE_TB))
 
 $(RULE_BAD_CALENDAR): rtl/hash_calendar.sv
 	@mkdir -p $(@D)
@@ -151,7 +152,41 @@ calendar-rule-bad: $(RULE_BAD_CALENDAR) $(BENCH_MODELS) $(BENCH_TB) tb/calendar_
 
 .PHONY: rule-bad-runs
 rule-bad-runs:
-	$(call rule_bench,$(RULE_BAD_BUILD),$(filter-out rtl/hash_calendar.sv,$(BENCH_RTL)) $(RULE_BAD_CALENDAR))
+	$(call rule_bench,$(RULE_BAD_BUILD),$(filter-out rtl/hash_calendar.sv,$(BENCH_RTL)) $(RULE_BAD_CALENDAR),$(RULE_TB))
+
+# CALENDAR RULE ON THE ECO COPY
+# The patched calendar drops a late result for a context that is not waiting, so the checker
+# of the ECO copy watches the calendar's result inputs instead of its fill. The bad input is a
+# return crossbar that keeps its results through a reset. A result that a tile still holds two
+# cycles into the reset then reaches a context that the reset has freed, and the patched
+# calendar drops it, so only the checker can see it.
+RULE_ECO_BUILD := $(BUILD)/bench-eco/rule
+RULE_ECO_BAD_BUILD := $(BUILD)/bench-eco/rule_bad
+RULE_ECO_BAD_XBAR := $(RULE_ECO_BAD_BUILD)/hash_rsp_xbar.sv
+RULE_ECO_RTL := $(addprefix $(BUILD)/eco/,$(BENCH_RTL))
+RULE_ECO_TB := $(addprefix $(BUILD)/eco/,$(BENCH_TB) tb/calendar_rule.sv)
+
+.PHONY: calendar-rule-eco calendar-rule-eco-bad
+
+calendar-rule-eco: $(BUILD)/eco/applied $(BENCH_MODELS)
+	$(call rule_bench,$(RULE_ECO_BUILD),$(RULE_ECO_RTL),$(RULE_ECO_TB))
+
+$(RULE_ECO_BAD_XBAR): $(BUILD)/eco/applied
+	@mkdir -p $(@D)
+	@test "$$(grep -c "column_valid <= '0;" $(BUILD)/eco/rtl/hash_rsp_xbar.sv)" = 1 || { \
+	  echo "FAIL calendar-rule-eco-bad: $(BUILD)/eco/rtl/hash_rsp_xbar.sv lacks a single column reset"; exit 1; }
+	@sed -e "s/column_valid <= '0;/column_valid <= rsp_valid;/" $(BUILD)/eco/rtl/hash_rsp_xbar.sv > $@
+
+calendar-rule-eco-bad: $(RULE_ECO_BAD_XBAR) $(BENCH_MODELS)
+	@$(MAKE) --no-print-directory rule-eco-bad-runs > $(RULE_ECO_BAD_BUILD)/runs.log 2>&1; status=$$?; \
+	grep -E '^FAIL|CALENDAR RULE' $(RULE_ECO_BAD_BUILD)/runs.log | head -n 2; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL .*: calendar rule' $(RULE_ECO_BAD_BUILD)/runs.log; then \
+	  echo "PASS calendar-rule-eco-bad: the checker fails on a return crossbar that keeps its results in reset"; \
+	else echo "FAIL calendar-rule-eco-bad: the checker passed the bad return crossbar"; exit 1; fi
+
+.PHONY: rule-eco-bad-runs
+rule-eco-bad-runs:
+	$(call rule_bench,$(RULE_ECO_BAD_BUILD),$(filter-out %/hash_rsp_xbar.sv,$(RULE_ECO_RTL)) $(RULE_ECO_BAD_XBAR),$(RULE_ECO_TB))
 
 # WORKLOAD ACTIVITY DUMP
 # A second build of the bench with the dump compiled in, so the checking runs above stay without it.
