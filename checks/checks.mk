@@ -112,15 +112,18 @@ FLOW_GATE_TOP_DRC ?=
 
 # flow_gate LEVEL,PREFIX: the level's item lines and count, and a failure unless nothing failed.
 # An empty DRC variable takes the report of the level's last detailed route.
+# A third argument names a level's ECO, whose build folder and pending rows are its own.
 define flow_gate
-	@mkdir -p $(FLOW_GATE)/$(1)
-	@LEVEL=$(1) GATE_DIR=$(FLOW_GATE)/$(1) THREADS=$(CHECK_THREADS) OPENROAD=$(OPENROAD) PENDING=$(FLOW_GATE_PENDING) \
+	@mkdir -p $(FLOW_GATE)/$(or $(3),$(1))
+	@LEVEL=$(1) GATE_NAME=$(or $(3),$(1)) GATE_DIR=$(FLOW_GATE)/$(or $(3),$(1)) THREADS=$(CHECK_THREADS) OPENROAD=$(OPENROAD) \
+	PENDING=$(FLOW_GATE_PENDING) \
 	DEF=$($(2)_DEF) SPEF_SS=$($(2)_SPEF_SS) SPEF_FF=$($(2)_SPEF_FF) FUNC_SDC=$($(2)_FUNC_SDC) SHIFT_SDC=$($(2)_SHIFT_SDC) \
-	REPORTS=$(BUILD)/$(1)/reports DRC_REPORT=$($(2)_DRC) TILE_VIEWS=$(CHECK_TILE_VIEWS) \
-	$(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flow_gate.tcl > $(FLOW_GATE)/$(1)/gate.log 2>&1; \
-	status=$$?; grep -E '^(PASS|PENDING|FAIL|note:|flow gate )' $(FLOW_GATE)/$(1)/gate.log; \
-	tail -n 1 $(FLOW_GATE)/$(1)/gate.log | grep -q '^flow gate $(1): .* 0 failed$$' && [ $$status -eq 0 ] || { \
-	  grep -q '^flow gate ' $(FLOW_GATE)/$(1)/gate.log || echo "FAIL flow gate $(1): no verdict (see $(FLOW_GATE)/$(1)/gate.log)"; exit 1; }
+	REPORTS=$(BUILD)/$(or $(3),$(1))/reports DRC_REPORT=$($(2)_DRC) TILE_VIEWS=$(CHECK_TILE_VIEWS) \
+	$(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flow_gate.tcl > $(FLOW_GATE)/$(or $(3),$(1))/gate.log 2>&1; \
+	status=$$?; grep -E '^(PASS|PENDING|FAIL|note:|flow gate )' $(FLOW_GATE)/$(or $(3),$(1))/gate.log; \
+	tail -n 1 $(FLOW_GATE)/$(or $(3),$(1))/gate.log | grep -q '^flow gate $(or $(3),$(1)): .* 0 failed$$' && [ $$status -eq 0 ] || { \
+	  grep -q '^flow gate ' $(FLOW_GATE)/$(or $(3),$(1))/gate.log \
+	  || echo "FAIL flow gate $(or $(3),$(1)): no verdict (see $(FLOW_GATE)/$(or $(3),$(1))/gate.log)"; exit 1; }
 endef
 
 flow-gate-tile:
@@ -128,6 +131,18 @@ flow-gate-tile:
 
 flow-gate-top:
 	$(call flow_gate,hash_complex,FLOW_GATE_TOP)
+
+FLOW_GATE_ECO_DEF ?= $(BUILD)/hash_complex_eco/6_final.def
+FLOW_GATE_ECO_SPEF_SS ?= $(BUILD)/hash_complex_eco/6_final_SS.spef
+FLOW_GATE_ECO_SPEF_FF ?= $(BUILD)/hash_complex_eco/6_final_FF.spef
+FLOW_GATE_ECO_FUNC_SDC ?= constraints/hash_complex.func.sdc
+FLOW_GATE_ECO_SHIFT_SDC ?= constraints/hash_complex.shift.sdc
+FLOW_GATE_ECO_DRC ?=
+
+.PHONY: flow-gate-eco
+
+flow-gate-eco:
+	$(call flow_gate,hash_complex,FLOW_GATE_ECO,hash_complex_eco)
 
 flow-gate:
 	@status=0; \

@@ -5,6 +5,7 @@ source [file normalize [file dirname [info script]]/../flow/lib/kit.tcl]
 set kit_vts {L R SL}
 set sram_masters {fakeregfile_64x64 fakeregfile_128x64}
 set level $::env(LEVEL)
+set gate_name [expr {[info exists ::env(GATE_NAME)] ? $::env(GATE_NAME) : $level}]  ;# ECO of a level: its own rows
 set modes {func shift}
 set gate_dir $::env(GATE_DIR)
 file mkdir $gate_dir
@@ -350,7 +351,7 @@ if {[file readable $::env(PENDING)]} {
   set channel [open $::env(PENDING)]
   foreach line [split [read $channel] \n] {
     if {[regexp {^\s*(flow-gate-\S+)\s*(.*)$} $line -> key reason] && [string first : $key] < 0
-        && [string match "flow-gate-$level-*" $key]} {
+        && [string match "flow-gate-$gate_name-*" $key]} {
       dict set pending $key $reason
     }
   }
@@ -364,7 +365,7 @@ set failed 0
 set used {}
 dict for {part names} $part_items {
   foreach item $names {
-    set key flow-gate-$level-$item
+    set key flow-gate-$gate_name-$item
     lassign [dict get $results $item] state text
     set row ""
     dict for {pattern reason} $pending {
@@ -391,5 +392,5 @@ foreach row [dict keys $pending] {
     puts "note: nothing fails under the pending row $row, so the row can be removed"
   }
 }
-puts "flow gate $level: $passed passed, $listed pending, $failed failed"
+puts "flow gate $gate_name: $passed passed, $listed pending, $failed failed"
 exit [expr {$failed > 0}]

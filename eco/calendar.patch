@@ -1,12 +1,13 @@
 --- a/rtl/hash_calendar.sv
 +++ b/rtl/hash_calendar.sv
-@@ -234,15 +234,23 @@
+@@ -234,15 +234,24 @@
    end
  
    // CONTEXT ENTRIES
-+  // A late result fills its context only if the context is waiting during the result's bank
-+  // write cycle, arrival + 1. For a free or filled context it is dropped, and neither the
-+  // context nor its bank word changes.
++  // A late result fills its context, and is written to the context bank, only if the context
++  // is waiting during the write cycle, arrival + 1. For a free or filled context it is dropped.
++  // The bank's enable looks the waiting bits up by the result index rather than gathering the
++  // contexts' own fill terms, so the late index meets one compact lookup.
    logic [CONTEXTS-1:0] fill;
 +  logic [CONTEXTS-1:0] state_waiting;
 +  logic                context_write;
@@ -20,12 +21,12 @@
      end
    end
  
-+  assign context_write = |fill;
++  assign context_write = result_valid & result_late & state_waiting[result_index];
 +
    for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
      logic             state_clk;
      logic             tag_clk;
-@@ -332,7 +340,7 @@
+@@ -332,7 +341,7 @@
      .read_enable  (pass),
      .read_address (entry_context),
      .read_data    (context_word[63:0]),
@@ -34,7 +35,7 @@
      .write_address(result_index),
      .write_data   (write_word[63:0])
    );
-@@ -342,7 +350,7 @@
+@@ -342,7 +351,7 @@
      .read_enable  (pass),
      .read_address (entry_context),
      .read_data    (context_word[127:64]),
@@ -43,7 +44,7 @@
      .write_address(result_index),
      .write_data   (write_word[127:64])
    );
-@@ -352,7 +360,7 @@
+@@ -352,7 +361,7 @@
      .read_enable  (pass),
      .read_address (entry_context),
      .read_data    (context_word[191:128]),

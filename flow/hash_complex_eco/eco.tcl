@@ -1,0 +1,524 @@
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+open_stage $start_build/6_final.odb $func_sdc $timing_corners $stage_libs
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# START CELLS
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] 1
+}
+
+# TIMING BEFORE THE EDITS
+read_spef $start_build/6_final_SS.spef
+read_budgets
+report_corners "before ECO" $timing_corners
+
+# EDIT LIST
+# Written by the cone step: new cells, new nets, their pins' connections and the changed
+# endpoints. A connection names a new net, an existing cell's output pin or an input port.
+set new_cells {}
+set new_nets {}
+set connections {}
+set endpoints {}
+set copy_lists {}
+set edits [open $build/cones.txt]
+while {[gets $edits line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  switch -- [lindex $line 0] {
+    cell     { lappend new_cells [lindex $line 1] [lindex $line 2] }
+    net      { lappend new_nets [lindex $line 1] }
+    connect  { lappend connections [lrange $line 1 end] }
+    endpoint { lappend endpoints [lrange $line 1 end] }
+    copies   { lappend copy_lists [lrange $line 1 end] }
+    default  { error "eco: cannot read '$line' in cones.txt" }
+  }
+}
+close $edits
+puts "ECO: [expr {[llength $new_cells] / 2}] new cells, [llength $new_nets] new nets,\
+  [llength $endpoints] changed endpoints"
+
+# signal KIND NAME ?PIN?: the net that a connection of the edit list names
+proc signal {kind name {pin ""}} {
+  set block [ord::get_db_block]
+  switch -- $kind {
+    net {
+      set net [$block findNet $name]
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+      }
+      set net [[$inst findITerm $pin] getNet]
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net for $kind $name $pin"
+  }
+  return $net
+}
+
+# Fill goes out first: the decaps' obstructions would read as full tracks to the global
+# router, and the new cells need room. Fill is placed again before the detailed route.
+remove_fillers
+global_route -start_incremental
+
+# NEW CELLS AND NETS
+foreach {name master} $new_cells {
+  set library_master [$db findMaster $master]
+  if {$library_master eq "NULL"} {
+    error "eco: no master $master"
+  }
+  odb::dbInst_create $block $library_master $name
+}
+foreach name $new_nets {
+  odb::dbNet_create $block $name
+}
+foreach connection $connections {
+  lassign $connection cell pin kind name driver_pin
+  [[$block findInst $cell] findITerm $pin] connect [signal $kind $name $driver_pin]
+}
+
+# CHANGED ENDPOINTS
+# Each endpoint leaves its old net for the new cone. Old nets left without a load are where
+# the dead gates start.
+set touched {}
+set orphans {}
+foreach endpoint $endpoints {
+  lassign $endpoint cell pin kind name driver_pin
+  set iterm [[$block findInst $cell] findITerm $pin]
+  set old [$iterm getNet]
+  set new [signal $kind $name $driver_pin]
+  $iterm disconnect
+  $iterm connect $new
+  dict set touched [$new getName] 1
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    lappend orphans $old
+  }
+}
+
+# DEAD GATES
+# A gate is removed once none of its outputs has a load; its inputs' nets are then looked at
+# in turn. Registers, clock gates, macros and blocks stay.
+set removed {}
+while {[llength $orphans]} {
+  set net [lindex $orphans 0]
+  set orphans [lrange $orphans 1 end]
+  if {[catch {$net getName}] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver NULL
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      set loaded 1
+    }
+  }
+  if {$loaded || $driver eq "NULL"} {
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master getType] ne "CORE" || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+    continue
+  }
+  set used 0
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getIoType] ne "OUTPUT"} {
+          set used 1
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        set used 1
+      }
+    } else {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  if {$used} {
+    continue
+  }
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    dict unset touched [$output getName]
+    odb::dbNet_destroy $output
+  }
+  foreach input $inputs {
+    dict set touched [$input getName] 1
+    lappend orphans $input
+  }
+}
+puts "ECO: [llength $removed] dead gates removed"
+set listing [open $reports/eco_removed.txt w]
+puts $listing [join [lsort $removed] \n]
+close $listing
+
+# Copies of each reused signal, by net name, with the cell that drives each copy.
+set copies_of {}
+set driver_of {}
+foreach copy_list $copy_lists {
+  set nets {}
+  foreach reference [split [join $copy_list " "] "|"] {
+    lassign [string trim $reference] kind name pin
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set net [signal $kind $name $pin]
+    lappend nets [$net getName]
+    dict set driver_of [$net getName] [$block findInst $name]
+  }
+  if {[llength $nets] > 1} {
+    dict set copies_of [lindex $nets 0] [lrange $nets 1 end]
+  }
+}
+
+# SPOTS OF THE NEW CELLS
+# new_cell_spots NAMES: each new cell's spot, the centre of the pins that it talks to (the
+# driver of each input, the loads of its output), refined over a few rounds where those are
+# new cells too
+proc new_cell_spots {names} {
+  set block [ord::get_db_block]
+  set peers {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && ([$other getIoType] eq "OUTPUT") != $output} {
+          lappend pins $other
+        }
+      }
+    }
+    dict set peers $name $pins
+  }
+  set place {}
+  for {set round 0} {$round < 4} {incr round} {
+    foreach name $names {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach other [dict get $peers $name] {
+        set other_name [[$other getInst] getName]
+        if {[dict exists $peers $other_name]} {
+          if {![dict exists $place $other_name]} {
+            continue
+          }
+          lassign [dict get $place $other_name] x y
+        } else {
+          lassign [[$other getInst] getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      if {$count} {
+        dict set place $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      }
+    }
+  }
+  return $place
+}
+
+set new_names [dict keys $new_cells]
+set place [new_cell_spots $new_names]
+
+# NEAREST COPIES
+# A signal that the routed top already buffers is taken from the copy whose driver lies
+# nearest to the new pin, not from the root of its tree.
+set moved_loads 0
+set loads {}
+foreach name $new_names {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend loads $name $iterm
+    }
+  }
+}
+foreach endpoint $endpoints {
+  lassign $endpoint cell pin
+  lappend loads $cell [[$block findInst $cell] findITerm $pin]
+}
+foreach {owner iterm} $loads {
+  if {[dict exists $place $owner]} {
+    lassign [dict get $place $owner] x y
+  } else {
+    lassign [[$block findInst $owner] getLocation] x y
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $copies_of [$net getName]]} {
+    continue
+  }
+  set best $net
+  set best_distance inf
+  foreach candidate [concat [list [$net getName]] [dict get $copies_of [$net getName]]] {
+    lassign [[dict get $driver_of $candidate] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    # A copy that already drives many loads counts as far away.
+    if {[llength [[$block findNet $candidate] getITerms]] > $eco_copy_fanout} {
+      set distance [expr {$distance + 1e9}]
+    }
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$block findNet $candidate]
+    }
+  }
+  if {$best ne $net} {
+    $iterm disconnect
+    $iterm connect $best
+    dict set touched [$net getName] 1
+    dict set touched [$best getName] 1
+    incr moved_loads
+  }
+}
+puts "ECO: $moved_loads new loads moved to a nearer copy of their signal"
+
+set place [new_cell_spots $new_names]
+
+# MACRO INPUT CONES
+# New cells whose every load is a macro's input, or another such cell, go to that input: the
+# late result index then meets the context bank's enable lookup next to the bank, and the early
+# waiting bits travel instead.
+set macro_cone {}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach name $new_names {
+    if {[dict exists $macro_cone $name]} {
+      continue
+    }
+    set target {}
+    set only_macros 1
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getIoType] eq "OUTPUT"} {
+          continue
+        }
+        set load_name [[$load getInst] getName]
+        if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+          lassign [$load getAvgXY] found x y
+          set target [list $x $y]
+        } elseif {[dict exists $macro_cone $load_name]} {
+          set target [dict get $macro_cone $load_name]
+        } else {
+          set only_macros 0
+        }
+      }
+    }
+    if {$only_macros && [llength $target]} {
+      dict set macro_cone $name $target
+      set grown 1
+    }
+  }
+}
+dict for {name target} $macro_cone {
+  dict set place $name $target
+}
+puts "ECO: [dict size $macro_cone] new cells placed at the macro inputs that they alone feed"
+
+foreach name $new_names {
+  set inst [$block findInst $name]
+  lassign [dict get $place $name] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# PLACEMENT
+# place_new_cells: legal sites for the cells that the ECO added, every start cell locked
+proc place_new_cells {} {
+  global start_cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set status [$inst getPlacementStatus]
+    if {[dict exists $start_cells [$inst getName]] && $status ni {FIRM LOCKED FIXED COVER}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst $status
+    }
+  }
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  check_placement
+}
+
+place_new_cells
+
+# WIRES OF CHANGED NETS
+# New nets, nets that gained or lost a pin and the inputs of removed gates are routed again.
+foreach name $new_nets {
+  dict set touched $name 1
+}
+foreach {name master} $new_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$net ne "NULL"} {
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+read_budgets
+report_corners "ECO at global route" $timing_corners
+unset_case_analysis [get_ports $scan_enable]
+report_hold "ECO at global route, scan_en free" $timing_corners
+set_case_analysis 0 [get_ports $scan_enable]
+
+# REPAIR OF THE NEW LOGIC
+# repair_eco_timing DESIGN: the repairs of one round. The new cones come from synthesis at its
+# smallest sizes, and some reach far. First start cells are held, and so are the nets that the
+# ECO did not touch, so the repairs size and buffer only the ECO's own cells and the nets that
+# they drive or load. Then start cells may take another threshold or a size of the same
+# footprint in place, where the new cones' paths run through them. No repair moves a cell or
+# takes one out: the repair's own cell moves shifted about 600 start cells by a site or two. With
+# DESIGN set, slew and load are repaired first. That is done only on extracted wires, since on
+# the global routes' estimates it strung buffers along the result index's nets that cost the
+# new cones about 100 ps.
+proc repair_eco_timing {design} {
+  global eco_prefix held_nets eco_setup_margin hold_margin scan_enable
+  set_dont_touch [get_cells -filter "name !~ ${eco_prefix}*" *]
+  set_dont_touch [get_nets $held_nets]
+  if {$design} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  unset_dont_touch [get_cells *]
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_remap -skip_buffer_removal \
+    -skip_gate_cloning -skip_buffering -match_cell_footprint
+  set_dont_touch [get_cells -filter "name !~ ${eco_prefix}*" *]
+  unset_case_analysis [get_ports $scan_enable]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_cell_moves
+  set_case_analysis 0 [get_ports $scan_enable]
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets $held_nets]
+}
+
+global_route -start_incremental
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    lappend held_nets [$net getName]
+  }
+}
+repair_eco_timing 0
+place_new_cells
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners "ECO repaired at global route" $timing_corners
+
+# FILL AND DETAILED ROUTE
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $signal_top_layer \
+  -verbose 1
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+save_stage $build 5_edit
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/5_edit.spef
+read_spef $build/5_edit.spef
+read_budgets
+report_corners "ECO routed" $timing_corners
+
+# REPAIR ON EXTRACTED WIRES
+# As on global routes, with slew and load repaired too. Nets of new, resized or swapped cells
+# lose their wires and are routed again.
+set setup_slack [worst_slack -max]
+unset_case_analysis [get_ports $scan_enable]
+set hold_slack [worst_slack -min]
+set_case_analysis 0 [get_ports $scan_enable]
+puts [format "ECO: routed worst setup slack %.1f ps, worst hold slack %.1f ps with scan_en free" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < $hold_margin} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_eco_timing 1
+  place_new_cells
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: wires of [dict size $changed] nets of repaired cells removed"
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $signal_top_layer \
+    -verbose 1
+  check_antennas -report_file $reports/5_eco_antennas.rpt
+}
+
+save_stage $build 5_eco
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/5_eco.spef
+read_spef $build/5_eco.spef
+read_budgets
+$stage_report $reports 5_eco
+report_corners "after ECO" $timing_corners
+unset_case_analysis [get_ports $scan_enable]
+report_hold "after ECO, scan_en free" $timing_corners

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/setup.tcl
+source $root/flow/stages/final.tcl
