@@ -41,8 +41,10 @@ Liberty's 5.78 mW (354.3 mW in all, 283.8 mW of it in the macros):
   drop/VDD: 1.5833 % (at most 1.8), 11.1 mV at u_calendar_2.u_parked_1.u_macro (316.084, 303.36)
   drop/VSS: 1.5369 % (at most 1.8), 10.8 mV at u_calendar_2.u_parked_1.u_macro (316.084, 303.36)
 
-That is 0.22% above run top-10's reading with the tiles unpowered on VDD
-(1.5709%) and 0.01% on VSS, as the own check had estimated. Release 1.0 read
+That is 0.012% above run top-10's reading with the tiles unpowered on VDD
+(1.5709%) and 0.01% on VSS, as the own check had estimated. An earlier
+version of this record gave the VDD difference as 0.22%, which is the margin
+to the 1.8% limit, not the difference between the runs. Release 1.0 read
 2.07% and 1.93% (run top-08). Sign-off's map is ``doc/ir_top_signoff.png``.
 
 Timing
