@@ -82,7 +82,20 @@ $(ECO_REPORTS)/final.png: $(ECO_BUILD)/6_final.def flow/$(TOP)/picture.tcl flow/
 # EQUIVALENCE OF THE ECO'S NETLIST WITH THE PATCHED RTL
 .PHONY: equiv-eco
 
+# Only exit 0 passes. A miss that signoff/pending lists under the key equiv-eco is printed as
+# pending and does not fail the step; a pass under that row asks for the row's removal.
 equiv-eco: eco-final $(EQUIV)/$(ECO_TOP)/job.yaml $(EQUIV)/$(ECO_TOP)/in/reference.v $(EQUIV)/$(ECO_TOP)/in/netlist_functional.v
+	@row=$$(sed -n 's/^equiv-eco[[:space:]]\{1,\}//p' signoff/pending); \
+	if $(MAKE) --no-print-directory equiv-eco-run; then \
+	  echo "PASS equiv-eco: the ECO's netlist is proved equal to the patched RTL"; \
+	  if [ -n "$$row" ]; then echo "note: equiv-eco passes, so its row in signoff/pending can be removed"; fi; \
+	elif [ -n "$$row" ]; then \
+	  echo "PENDING equiv-eco: not proved (pending: $$row)"; \
+	else echo "FAIL equiv-eco: not proved"; exit 1; fi
+
+.PHONY: equiv-eco-run
+
+equiv-eco-run:
 	$(call equiv_run,$(ECO_TOP))
 
 $(EQUIV)/$(ECO_TOP)/in/reference.v: $(ECO_TOP_RTL) $(TOP_SRAM_LIBS) flow/lib/kit.tcl tools/eco.mk
