@@ -154,10 +154,30 @@ check-eco-frozen: eco-top
 	  || { echo "FAIL $(ECO_FROZEN) is not the list of gates that the ECO removed (make eco-frozen)"; exit 1; }
 	@echo "PASS $(ECO_FROZEN) is the list of gates that the ECO removed"
 
+# ECO CONES BY SIMULATION
+# The ECO's final netlist and the patched RTL's synthesized netlist, simulated on the same random
+# words, must agree at every register, clock gate, macro and port. It stands beside the
+# equivalence proof, not in its place. The bad input is release 1.1's final netlist.
+# eco_cones_check ROUTED,NEW: the comparison of two netlists
+eco_cones_check = $(PYTHON_EXE) flow/lib/eco_cones.py $(1) $(2) --expect-equal --lef $(ECO_LEFS) --liberty $(ECO_KIT_LIBS) \
+  --boundary '^DFF' '^SDF' '^ICG' '^DHL' '^DLL' '^fakeregfile' '^hash_tile' --skip 'scan_in\[\d+\]' 'scan_out\[\d+\]'
+
+.PHONY: check-eco-cones check-eco-cones-bad
+
+check-eco-cones: eco-final
+	$(call eco_cones_check,$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/1_synth.v)
+
+check-eco-cones-bad: eco-final
+	@out=$$($(call eco_cones_check,$(TOP_BUILD)/6_final.v,$(ECO_BUILD)/1_synth.v) 2>&1); status=$$?; echo "$$out" | tail -n 1; \
+	if [ $$status -ne 0 ] && echo "$$out" | grep -q '^FAIL eco_cones: [0-9]* of'; then \
+	  echo "PASS check-eco-cones-bad: release 1.1's netlist differs from the patched RTL's"; \
+	else echo "FAIL check-eco-cones-bad: release 1.1's netlist passed"; exit 1; fi
+
 # Each step runs even when one before it failed, and each group ends with a count. The function
 # checks and the formal proofs share nothing with the layout steps, so they run beside them.
 CI_CHECKS := function formal
-CI_STEPS := all early check-floorplan check-bumps scan-shift flow-gate equiv eco-final check-eco-frozen flow-gate-eco equiv-eco
+CI_STEPS := all early check-floorplan check-bumps scan-shift flow-gate equiv eco-final check-eco-frozen flow-gate-eco \
+  check-eco-cones equiv-eco
 
 .PHONY: ci-checks ci-layout
 

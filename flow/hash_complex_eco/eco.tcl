@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # START CELLS
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] 1
+  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # TIMING BEFORE THE EDITS
@@ -353,17 +353,28 @@ foreach name $new_names {
 }
 
 # PLACEMENT
-# place_new_cells: legal sites for the cells that the ECO added, every start cell locked
+# place_new_cells: legal sites for the cells that the ECO added, every start cell held FIRM.
+# Any start cell that a repair shifted goes back to its start place first; the count is printed
+# and should be 0.
 proc place_new_cells {} {
   global start_cells
   set locked {}
+  set restored 0
   foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_cells $name]} {
+      lassign [dict get $start_cells $name] x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr restored
+    }
     set status [$inst getPlacementStatus]
     if {[dict exists $start_cells [$inst getName]] && $status ni {FIRM LOCKED FIXED COVER}} {
-      $inst setPlacementStatus LOCKED
+      $inst setPlacementStatus FIRM
       lappend locked $inst $status
     }
   }
+  puts "ECO: $restored start cells put back where they started"
   detailed_placement
   foreach {inst status} $locked {
     $inst setPlacementStatus $status
@@ -410,9 +421,9 @@ set_case_analysis 0 [get_ports $scan_enable]
 # repair_eco_timing DESIGN: the repairs of one round. The new cones come from synthesis at its
 # smallest sizes, and some reach far. First start cells are held, and so are the nets that the
 # ECO did not touch, so the repairs size and buffer only the ECO's own cells and the nets that
-# they drive or load. Then start cells may take another threshold or a size of the same
-# footprint in place, where the new cones' paths run through them. No repair moves a cell or
-# takes one out: the repair's own cell moves shifted about 600 start cells by a site or two. With
+# they drive or load. Then start cells on the new cones' paths may take the other threshold in
+# place, which keeps their size and pins: resizing them, even to the same footprint, shifted
+# 1,753 of them. No repair moves a cell or takes one out. With
 # DESIGN set, slew and load are repaired first. That is done only on extracted wires, since on
 # the global routes' estimates it strung buffers along the result index's nets that cost the
 # new cones about 100 ps.
@@ -425,8 +436,7 @@ proc repair_eco_timing {design} {
   }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   unset_dont_touch [get_cells *]
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_remap -skip_buffer_removal \
-    -skip_gate_cloning -skip_buffering -match_cell_footprint
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
   set_dont_touch [get_cells -filter "name !~ ${eco_prefix}*" *]
   unset_case_analysis [get_ports $scan_enable]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_cell_moves

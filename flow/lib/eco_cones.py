@@ -282,7 +282,9 @@ def main():
     parser.add_argument("--passes", type=int, default=8, help="simulation passes")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", default="eco_", help="prefix of new cells and nets")
-    parser.add_argument("--out", required=True, help="edit list for the ECO step")
+    parser.add_argument("--out", help="edit list for the ECO step")
+    parser.add_argument("--expect-equal", action="store_true",
+                        help="compare only: pass if no endpoint differs, as a check of a finished ECO")
     args = parser.parse_args()
 
     directions = lef_directions(args.lef)
@@ -334,8 +336,17 @@ def main():
         sys.exit(f"eco_cones: {len(missing)} endpoints are not in the routed netlist, such as {missing[:3]}")
     changed = sorted(point for point, net in new_points.items()
                      if new_signature[net] != routed_signature[routed_points[point]])
+    if args.expect_equal:
+        for name, pin in changed[:10]:
+            print(f"eco_cones: {name}/{pin} differs")
+        if changed:
+            sys.exit(f"FAIL eco_cones: {len(changed)} of {len(new_points)} endpoints differ")
+        print(f"PASS eco_cones: all {len(new_points)} endpoints agree on {args.passes} passes of {args.width} random words")
+        return
     if not changed:
         sys.exit("eco_cones: no endpoint changed")
+    if not args.out:
+        sys.exit("eco_cones: --out is needed for the edit list")
 
     # ROUTED SIGNALS BY WORD
     # A net driven by a gate is preferred to a buffer's copy of it, and a port or register
