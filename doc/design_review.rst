@@ -8,7 +8,9 @@ relaxed to close any of them. P1 and P2 were found later, in the layout and
 sign-off runs, and are kept here with the same columns. Q1 to Q4 come from a
 review of the Floorplan and Power sections as changed for release 1.1, which
 had only the requirements, the changed plan and the built layout to work
-from. None of them breaks a requirement.
+from. None of them breaks a requirement. T1 to T6 come from a review of the
+calendar patch of release 1.2, which had only the requirements, the interface
+specification's Contexts section and the patch to work from.
 
 Tests are testbench runs named by their plusarg. The assertions are the RTL's
 own (one arrival per stage per cycle, arrival in exactly the predicted cycle,
@@ -259,3 +261,62 @@ the commit that adds the testbench.
      - own IR check on the final database at both powers, sign-off ir
      - closed: 1.33% and 1.26% over the pads, 1.55% and 1.53% at sign-off's
        feed points, at the Liberty's power (run top-10)
+   * - T1
+     - The patched bank write enable is a 128-way lookup of the waiting bits
+       by the result index, after the return crossbar. Mapped without wires it
+       takes 11 gates and 242 ps where release 1.1 took 3 gates and 47 ps,
+       against +209 ps of slack at the worst bank.
+     - high
+     - The enable is written as a lookup of the waiting bits by the index,
+       not as a gather of the 128 fill terms, and the ECO places the cells
+       that only the banks' enables use at the banks, so the late index meets
+       the lookup there.
+     - the ECO's timing at SS (run eco-01)
+     - open: the enables end at -78.5 ps and the state gates at -75 ps after
+       the ECO (run eco-01)
+   * - T2
+     - Legal traffic never sends a late result to a context that is not
+       waiting, so the bench cannot reach the new drop, and mutants that
+       restore release 1.1's fill or bank write survive every bench run.
+     - medium
+     - A formal property on the calendar reaches it from any start state.
+     - ``make formal`` (calendar_late on the patch; calendar_late_release
+       fails on release 1.1 at context 127)
+     - closed: proved by k-induction (run eco-01)
+   * - T3
+     - The Contexts section did not say in which cycle "waiting" is judged. A
+       result in the take cycle is dropped while a second pass in that cycle
+       sees the context as waiting, and a result in an age-out cycle is
+       written but the context ends free.
+     - low
+     - The Contexts section now says that the state during cycle arrival + 1
+       decides, with both edge cases, and Where requests meet has a row for
+       them. The RTL is unchanged by it.
+     - interface specification, formal calendar_late
+     - closed
+   * - T4
+     - A result carries only its context index, so a stray result written
+       one cycle after a late grant fills the new owner's context with an
+       earlier owner's word. Release 1.1 does the same.
+     - low
+     - None in this ECO. The specification's timing rule (a result is
+       written by the reservation cycle plus 32, a context ages out no
+       earlier than 6P + 1) excludes it, and the bench checks the rule.
+     - ``make calendar-rule-eco`` on every bench run
+     - open as a limit of the design
+   * - T5
+     - The Reset section said that with a one-cycle reset a held late result
+       fills its context again. The patched calendar drops it.
+     - low
+     - The Reset section and the plan say what release 1.2 does.
+     - the reset bench runs on the ECO copy
+     - closed (the reset-length check still shows the release 1.1 case)
+   * - T6
+     - A wildcard in the ``[frozen]`` table's except list, such as one for
+       fill names, would also pass removals of any filler, decap or gate
+       named alike anywhere on the die.
+     - medium
+     - The table excepts only the exact names of the gates that the ECO
+       removed, which its stage writes, and no fill pattern.
+     - sign-off frozen on the ECO's top
+     - see run eco-01

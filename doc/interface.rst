@@ -185,9 +185,9 @@ R+n+1. The top must still be in reset in cycle R+2, for two reasons:
   reserved in cycle R+2. It must meet a reservation unit that is still in
   reset, because the port order starts again in cycle R+3.
 
-With a one-cycle reset, a late result held there fills its context again
-after the reset freed it, and a second pass with the packet's old tag gets the
-old result.
+With a one-cycle reset, a late result held there reaches its context after
+the reset freed it. The calendar drops it, but the return path's arrival
+checks no longer match the results in flight.
 
 The complex has one clock and one reset, so there is no reset of a part of
 the complex alone.
@@ -371,7 +371,12 @@ filled, and has a 16-bit tag and an age.
 - A late result arriving for a waiting context fills it (the result and its
   key-length error bit are written to the stage's context bank in cycle
   arrival + 1, and the context is filled from cycle arrival + 2). A late
-  result for a context that is not waiting is dropped.
+  result for a context that is not waiting is dropped, and neither the
+  context nor its bank word changes. The context's state during cycle
+  arrival + 1 decides. A context taken by a late grant in that cycle is not
+  yet waiting, so the result is dropped. A context that ages out in that
+  cycle is still waiting, so its bank word is written, but the context is
+  free from cycle arrival + 2.
 - A SECOND_PASS request for context c is judged in cycle 15 (the issue cycle
   plus 15), against the context's state during that cycle: filled with the
   same tag returns the result and frees c (free from cycle 16); waiting with
@@ -455,6 +460,8 @@ Where requests meet
      - split by issue cycle as above; tiles see the write at the same depth as lookups
    * - late result against a second pass of its context
      - judged by the context state during cycle 15 of the second pass; a result written in that cycle is seen by the next pass
+   * - late result against the take, age-out or release of its context in its write cycle
+     - judged by the context state during cycle arrival + 1, as in Contexts; a result for a context that a second pass frees in that cycle is dropped
    * - read and write of one bank word in one cycle
      - parked bank: cannot happen, the write is at least one cycle before the read; context bank: the read returns the old word, and the state rules above treat the context as waiting
    * - late grant against a context freed in the same or the previous cycle

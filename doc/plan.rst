@@ -492,8 +492,9 @@ cleared at the end of R + 2 as well, for two reasons:
 - During cycle R + 2 a tile's output register can still hold a result from
   before the reset, because the tile is first cleared at the end of that
   cycle. Otherwise the top's band register would take that result and write
-  it to a bank in R + 3. A late result would also fill its context again, so
-  that a second pass with the old tag gets the old result.
+  it to a bank in R + 3. In release 1.1 a late result would also fill its
+  context again, so that a second pass with the old tag got the old result.
+  The calendar of release 1.2 drops it.
 - Ready falls only in R + 2, so a port can accept a beat in R + 1. The
   reservation unit sees it in R + 2 and drops it only while in reset.
   Otherwise it grants the beat under the port order from before the reset,
