@@ -408,6 +408,16 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
      - 
      - 
      - 
+   * - eco-01 calendar ECO
+     - 6cbc88d scripts on the fbd78a2 build
+     - top
+     - ECO on the final top, routed
+     - -86.1
+     - -5,205.8
+     - +10.8 at FF
+     - not reported
+     - 0 (router)
+     - 10,694 cells added, 4,293 removed
 
 Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``top-02-five-lanes.rst``, ``checks-01.rst``, ``tile-03-routed.rst``,
@@ -422,4 +432,4 @@ Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``checks-15-final.rst``, ``checks-16-rule.rst``, ``release-1.0.rst``,
 ``top-09-row.rst``, ``top-10-straps.rst``, ``tile-08-signoff.rst``,
 ``top-11-signoff.rst``, ``checks-17-final.rst``, ``release-1.1.rst``,
-``checks-18-ir-current.rst``.
+``checks-18-ir-current.rst``, ``eco-01.rst``.

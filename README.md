@@ -44,7 +44,30 @@ kit's 0.312 um width (run top-10), as the plan's section SRAM row against
 the bumps describes. The RTL, the constraints, the locked limits and the
 bump map are unchanged, and `signoff/pending` is empty.
 
-Later commits add only run records and documents.
+Later commits add run records and documents, and the release 1.2 ECO below,
+which leaves release 1.1's sources and databases as they are.
+
+## Release 1.2, in progress
+
+Release 1.2 makes the calendars drop a late result for a context that is not
+waiting, as the interface specification's Contexts section says, where
+release 1.1 filled the context and wrote its bank word. The change is a
+patch in `eco/`, applied to a copy of the RTL, and a functional ECO on
+release 1.1's routed top (`make eco-final`, `flow/hash_complex_eco/`), with
+its own sign-off configuration `signoff/hash_complex_eco.toml`. It is not
+signed off. In run eco-01 (commit 6cbc88d's scripts):
+
+- The patched calendar is proved to leave a free or filled context and its
+  bank word unchanged on a late result, and the proof fails on release
+  1.1's calendar. Survivor 100's proof no longer needs the late-result rule.
+- The ECO changes 1,548 endpoints, adds 10,694 cells and removes 4,293 dead
+  gates with every start cell in place: sign-off's frozen check passes.
+- Setup misses by 86.1 ps at SS at the calendars' state gates and bank
+  enables, and 24,549 nets were rerouted against a goal of 14,500.
+- The equivalence check did not prove the ECO's netlist equal to the patched
+  RTL; a comparison by simulation finds every endpoint equal.
+
+These four misses stand in `signoff/pending`. The tile is unchanged.
 
 ## Targets and results
 
@@ -104,7 +127,10 @@ estimates.
   SS).
 - Both levels are signed off (SIGNOFF PASS, runs tile-08 and top-11), and
   both pass the release bars (run release-1.1).
-- Open: nothing in `signoff/pending`. The weaknesses below stay open.
+- Open: the release 1.2 ECO (above), whose setup miss, rerouted nets and
+  unproved equivalence are the rows of `signoff/pending`. Its whole sign-off
+  run, its release runs and the own checks on its hierarchy have not run.
+  The weaknesses below stay open.
 - Weaknesses:
   - The drop at the SRAMs' Liberty power has 0.22% of margin in
     sign-off. On this grid the own IR check over the pads reads 0.25% (VDD)
@@ -128,12 +154,16 @@ estimates.
     out, and sign-off's proof of the tile rests 160 of 22,679 compare
     points on random cycles.
   - Mutant survivors 3, 19, 21, 102 and 17 are proved invisible at the
-    ports by formal runs on their units. Survivor 100 is proved invisible
-    only under the rule that no late result reaches a free context. Every
-    bench run holds that rule (`make calendar-rule`, run checks-16), but no
-    proof covers it at the top. The RTL fills a free context on a late
-    result where the interface specification (section Contexts) drops it,
-    so the two agree only under the same rule (run checks-10).
+    ports by formal runs on their units. In release 1.1, survivor 100 is
+    proved invisible only under the rule that no late result reaches a free
+    context, which every bench run holds (`make calendar-rule`, run
+    checks-16), and its RTL fills a free context on a late result where the
+    interface specification drops it. The release 1.2 patch removes both
+    (run eco-01), but is not signed off.
+  - A late result carries only its context's index, so a stray result one
+    cycle after a late grant would fill the new owner's context. The
+    specification's timing rule excludes it, and the bench checks the rule
+    (design review T4).
   - Sign-off's drc runs the deck on 382 of the top's 1,908 windows and 36
     of the tile's 120.
   - The testbench's runs still repeat some blocks of the same shape.
@@ -162,14 +192,19 @@ bump-map check, the scan shift simulation, the flow gate on both routed
 levels (it fails on an unconstrained endpoint, an unmatched constraint, an
 illegal placement, an unconnected supply, an unrouted net, a router
 violation or negative slack that `signoff/pending` does not list), and the
-equivalence proof of each level's final netlist.
+equivalence proof of each level's final netlist. Then the ECO of the top is
+built from release 1.1's final database, with its frozen list's check, its
+flow gate, the comparison by simulation and its equivalence proof.
 
 | Target | What it does |
 |---|---|
 | `make all` | both levels to GDS and the hand-off views |
 | `make views`, `views-tile`, `views-top` | hand-off views (below) |
-| `make signoff` | both levels rebuilt, the sign-off command whole on the tile and then the top, then the own checks on the final databases |
-| `make release` | `signoff run --release` on each level |
+| `make signoff` | both levels of release 1.1 rebuilt, then the ECO of the top; the sign-off command whole on the tile and on the ECO's top, then the own checks on the ECO's hierarchy |
+| `make release` | `signoff run --release` on the tile and on the ECO's top (`release-top` for release 1.1's top) |
+| `make eco-final`, `equiv-eco`, `flow-gate-eco` | the ECO of the top from the patched RTL, its equivalence proof and its flow gate |
+| `make eco-frozen`, `check-eco-frozen`, `check-eco-cones` | the frozen table's list of removed gates and its check, the comparison of the ECO's netlist with the patched RTL's by simulation |
+| `make calendar-rule-eco` | the calendar checker in every bench run on the patched copy |
 | `make formal` | formal proofs, with their expected counterexamples |
 | `make model` | protocol models (outside CI, minutes each) |
 | `make xcheck`, `reset-length`, `calendar-rule` | four-state reset check from random starts, the short-reset demonstration, the calendar's late-result rule in every bench run |
