@@ -189,9 +189,22 @@ against its own RTL was proved in the same session, in about 2 minutes.
 ``make check-eco-cones`` stands beside the proof: the ECO's final netlist and
 the patched RTL's synthesized netlist agree at all 59,039 endpoints on eight
 passes of random words. On release 1.1's final netlist the same check fails
-(``make check-eco-cones-bad``). It is evidence, not a proof. The equivalence
-step is listed in ``signoff/pending``; sign-off's own equiv and rtl checks on
-the ECO are in the partial run below.
+(``make check-eco-cones-bad``).
+
+Sign-off's own equiv check then showed that this evidence was wrong. A
+partial run (``--only`` lock to electrical, stopped after equiv) gave::
+
+  FAIL  equiv        5 of 6 items passed, 1084 s
+          fail registers: 1787 of 23910 registers' next states differ from the synthesised netlist:
+          u_calendar_0.g_context[0].age_q[0], u_calendar_0.g_context[0].age_q[1], ... and 1782 more
+
+with a SAT counterexample for each. The state registers and the ages behind
+the changed state clock gates differ, so some of the routed nets that the
+stage reused on equal words carry other functions, which differ only on input
+patterns that the random words did not reach (the comparison of the final
+netlist shares the same blind spot). The same partial run passed lock, size,
+structure, design, placement, crossings, bench (15 of 15 on the patched RTL),
+grid and coverage. Run eco-02 builds every gate of a changed cone anew.
 
 Formal and bench
 ----------------

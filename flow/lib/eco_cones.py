@@ -6,9 +6,11 @@ simulated on the same random words: each register output, port, macro output and
 gets one word of random bits, and every gate computes its output word from its Liberty
 function. An endpoint (an input of a register, clock gate, macro or block, or an output port)
 whose word differs between the two has changed. Its new cone is written as an edit list for
-the layout's ECO step: a gate of the new netlist whose word some routed net already carries
-reuses that net, and every other gate becomes a new cell. Equal words are evidence, not proof;
-the equivalence check of the final netlist against the changed RTL is the proof.
+the layout's ECO step. With --reuse function, a gate of the new netlist whose words some routed
+net already carries reuses that net; with --reuse registers, only registers, macros, blocks and
+ports are found, by name, and every gate of the cone becomes a new cell. Equal words are
+evidence, not proof, and sign-off's equivalence check of the final netlist is the proof: in
+run eco-01 it found reused nets that carry other functions.
 """
 
 import argparse
@@ -280,6 +282,8 @@ def main():
     parser.add_argument("--skip", nargs="*", default=[], help="endpoint pins and ports that layout rewires (scan)")
     parser.add_argument("--width", type=int, default=40960, help="random bits for each leaf and pass, ten chunks")
     parser.add_argument("--passes", type=int, default=8, help="simulation passes")
+    parser.add_argument("--reuse", choices=("function", "registers"), default="function",
+                        help="take routed gates whose words match (routes, but not proved), or only registers and ports")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", default="eco_", help="prefix of new cells and nets")
     parser.add_argument("--out", help="edit list for the ECO step")
@@ -348,31 +352,72 @@ def main():
     if not args.out:
         sys.exit("eco_cones: --out is needed for the edit list")
 
-    # ROUTED SIGNALS BY WORD
-    # A net driven by a gate is preferred to a buffer's copy of it, and a port or register
-    # output to either. The copies of each signal that the new cones use are listed too, so
-    # that the layout step can take the copy nearest to each new pin.
-    carrier = {}
-    copies = defaultdict(list)
-    for net, word in routed_signature.items():
-        if net in routed_netlist.inputs:
-            rank, reference = 0, f"port {net}"
-        else:
-            name, pin = routed.driver[net]
-            master = routed_netlist.cells[name]
-            if routed.is_boundary(master):
-                rank = 0
-            elif master.startswith("HB") or name.startswith("hold"):
-                rank = 3                                  # hold delay, never a copy to take
-            elif master.startswith("BUF"):
-                rank = 2
+    if args.reuse == "function":
+        # ROUTED SIGNALS BY WORD
+        # A net driven by a gate is preferred to a buffer's copy of it, and a port or register
+        # output to either. The copies of each signal that the new cones use are listed too, so
+        # that the layout step can take the copy nearest to each new pin.
+        carrier = {}
+        copies = defaultdict(list)
+        for net, word in routed_signature.items():
+            if net in routed_netlist.inputs:
+                rank, reference = 0, f"port {net}"
             else:
-                rank = 1
-            reference = f"pin {name} {pin}"
-        if word not in carrier or rank < carrier[word][0]:
-            carrier[word] = (rank, reference)
-        if rank < 3 and not reference.startswith("port"):
-            copies[word].append(reference)
+                name, pin = routed.driver[net]
+                master = routed_netlist.cells[name]
+                if routed.is_boundary(master):
+                    rank = 0
+                elif master.startswith("HB") or name.startswith("hold"):
+                    rank = 3                                  # hold delay, never a copy to take
+                elif master.startswith("BUF"):
+                    rank = 2
+                else:
+                    rank = 1
+                reference = f"pin {name} {pin}"
+            if word not in carrier or rank < carrier[word][0]:
+                carrier[word] = (rank, reference)
+            if rank < 3 and not reference.startswith("port"):
+                copies[word].append(reference)
+
+    else:
+        # ROUTED SIGNALS
+        # Only register, macro and block outputs and ports are taken from the routed netlist, by
+        # name, and every gate of a changed cone is built anew. A routed gate whose word matched a
+        # new gate's was reused at first, but equal words are not equal functions: sign-off's proof
+        # found 1,787 registers whose next state differed. The copies of a taken signal are the
+        # nets of the buffer tree below it, which the layout step may use for the nearest load.
+        carrier = {}
+        root = {}
+        for net in routed_signature:
+            if net in routed_netlist.inputs:
+                carrier[("port", net)] = f"port {net}"
+                root[net] = net
+        for net, (name, pin) in routed.driver.items():
+            if routed.is_boundary(routed_netlist.cells[name]):
+                carrier[("out", name, pin)] = f"pin {name} {pin}"
+                root[net] = net
+
+        def buffer_root(net):
+            seen = []
+            while net not in root:
+                if net not in routed.driver:
+                    return None
+                name, pin = routed.driver[net]
+                master = routed_netlist.cells[name]
+                if not master.startswith("BUF") or name.startswith("hold"):
+                    return None
+                seen.append(net)
+                net = next(n for p, n in routed_netlist.pins[name].items() if directions[master][p] != "OUTPUT")
+            for copy in seen:
+                root[copy] = root[net]
+            return root[net]
+
+        copies = defaultdict(list)
+        for net, (name, pin) in routed.driver.items():
+            if routed_netlist.cells[name].startswith("BUF") and not name.startswith("hold"):
+                top = buffer_root(net)
+                if top is not None:
+                    copies[top].append(f"pin {name} {pin}")
 
     # NEW CONES
     cells = {}
@@ -380,13 +425,18 @@ def main():
     new_nets = {}
 
     def reference(net):
-        word = new_signature[net]
-        if word in carrier:
-            return carrier[word][1]
+        if args.reuse == "function" and new_signature[net] in carrier:
+            return carrier[new_signature[net]][1]
+        if net in new_netlist.inputs:
+            return carrier.get(("port", net), f"port {net}")
         name, pin = new.driver[net]
         master = new_netlist.cells[name]
         if new.is_boundary(master):
-            sys.exit(f"eco_cones: no routed net carries the output {name}/{pin}")
+            if args.reuse == "function":
+                return f"pin {name} {pin}"
+            if ("out", name, pin) not in carrier:
+                sys.exit(f"eco_cones: the routed netlist has no output {name}/{pin}")
+            return carrier[("out", name, pin)]
         if net not in new_nets:
             new_nets[net] = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
             cell = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
@@ -414,9 +464,16 @@ def main():
         for name, pin, ref in endpoints:
             out.write(f"endpoint {name} {pin} {ref}\n")
         used = {c[2] for c in connections} | {e[2] for e in endpoints}
-        for word, (rank, ref) in sorted(carrier.items(), key=lambda item: item[1][1]):
-            if ref in used and len(copies[word]) > 1:
-                out.write(f"copies {ref} | {' | '.join(sorted(set(copies[word]) - {ref}))}\n")
+        if args.reuse == "function":
+            for word, (rank, ref) in sorted(carrier.items(), key=lambda item: item[1][1]):
+                if ref in used and len(copies[word]) > 1:
+                    out.write(f"copies {ref} | {' | '.join(sorted(set(copies[word]) - {ref}))}\n")
+        else:
+            for net in sorted(copies):
+                name, pin = routed.driver[net] if net in routed.driver else (None, None)
+                ref = f"pin {name} {pin}" if name else f"port {net}"
+                if ref in used:
+                    out.write(f"copies {ref} | {' | '.join(sorted(copies[net]))}\n")
 
     kinds = defaultdict(int)
     for name, pin in changed:
