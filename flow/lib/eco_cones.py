@@ -15,7 +15,9 @@ run eco-01 it found reused nets that carry other functions.
 
 import argparse
 import gzip
+import os
 import random
+import subprocess
 import re
 import sys
 from collections import defaultdict
@@ -206,6 +208,76 @@ class Functions:
         if position[0] != len(tokens):
             return None
         return eval(f"lambda v, M: {code}")
+
+
+def truth_rows(function, pins):
+    """Rows of a BLIF cover: the input values, in pin order, for which the function is one."""
+    rows = []
+    for value in range(1 << len(pins)):
+        bits = {pin: (value >> index) & 1 for index, pin in enumerate(pins)}
+        if function(bits, 1) & 1:
+            rows.append("".join(str(bits[pin]) for pin in pins))
+    return rows
+
+
+def prove_pairs(pairs, routed, new, functions, directions, work):
+    """The pairs (routed net, new net) that ABC proves equal, as functions of the shared leaves."""
+    lines = []
+    inputs = {}
+    written = set()
+
+    def leaf_name(key):
+        if key not in inputs:
+            inputs[key] = f"L{len(inputs)}"
+        return inputs[key]
+
+    def emit(simulation, prefix, start):
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            name = f"{prefix}:{net}"
+            if name in written:
+                continue
+            written.add(name)
+            netlist = simulation.netlist
+            if net in netlist.inputs:
+                lines.append(f".names {leaf_name(('port', net))} {name}\n1 1")
+                continue
+            cell, pin = simulation.driver[net]
+            master = netlist.cells[cell]
+            if simulation.is_boundary(master):
+                lines.append(f".names {leaf_name(('out', cell, pin))} {name}\n1 1")
+                continue
+            pins = sorted(p for p in netlist.pins[cell] if directions[master][p] != "OUTPUT")
+            rows = truth_rows(functions.table[master][pin], pins)
+            header = " ".join([f"{prefix}:{netlist.pins[cell][p]}" for p in pins] + [name])
+            lines.append(f".names {header}" + "".join(f"\n{row} 1" for row in rows))
+            stack.extend(netlist.pins[cell][p] for p in pins)
+
+    outputs = []
+    for index, (routed_net, new_net) in enumerate(pairs):
+        emit(routed, "r", routed_net)
+        emit(new, "n", new_net)
+        outputs.append(f"d{index}")
+        lines.append(f".names r:{routed_net} n:{new_net} d{index}\n10 1\n01 1")
+    blif = f"{work}/reuse.blif"
+    with open(blif, "w") as handle:
+        handle.write(".model reuse\n")
+        handle.write(".inputs " + " ".join(inputs.values()) + "\n")
+        handle.write(".outputs " + " ".join(outputs) + "\n")
+        handle.write("\n".join(lines) + "\n.end\n")
+    rest = f"{work}/reuse_rest.aig"
+    result = subprocess.run(["yosys-abc", "-c", f"read_blif {blif}; strash; &get; &fraig -x -C 1000; "
+                             f"&sat -a -z -C 10000; &w {rest}"], capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.exists(rest):
+        sys.exit(f"eco_cones: the proof of the reused nets did not run: {result.stdout[-500:]}{result.stderr[-500:]}")
+    with open(rest, "rb") as handle:
+        data = handle.read().split(b"\n")
+    header = data[0].split()
+    latches, count = int(header[3]), int(header[4])
+    if count != len(pairs):
+        sys.exit(f"eco_cones: the proof returned {count} outputs for {len(pairs)} pairs")
+    return [pair for index, pair in enumerate(pairs) if data[1 + latches + index].strip() == b"0"]
 
 
 class Simulation:
@@ -419,6 +491,36 @@ def main():
                 if top is not None:
                     copies[top].append(f"pin {name} {pin}")
 
+    # PROOF OF THE REUSED NETS
+    # Equal words are not equal functions, so each new gate that a routed net would replace is
+    # proved equal to it by ABC, over the shared leaves. Only proved nets are reused; any other
+    # gate is built anew, and its inputs are looked at in turn.
+    proved = set()
+    if args.reuse == "function":
+        candidates = {}
+        stack = [new_netlist.outputs[pin] if name == "PORT" else new_netlist.pins[name][pin] for name, pin in changed]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in new_netlist.inputs:
+                continue
+            cell, pin = new.driver[net]
+            master = new_netlist.cells[cell]
+            if new.is_boundary(master):
+                continue
+            word = new_signature[net]
+            if word in carrier:
+                kind, *where = carrier[word][1].split()
+                candidates[net] = where[0] if kind == "port" else routed_netlist.pins[where[0]][where[1]]
+            stack.extend(n for p, n in new_netlist.pins[cell].items() if directions[master][p] != "OUTPUT")
+        work = os.path.dirname(os.path.abspath(args.out))
+        pairs = sorted((routed_net, new_net) for new_net, routed_net in candidates.items())
+        proved = {new_net for routed_net, new_net in prove_pairs(pairs, routed, new, functions, directions, work)}
+        print(f"eco_cones: {len(proved)} of {len(pairs)} routed nets proved equal to new gates and reused")
+
     # NEW CONES
     cells = {}
     connections = []
@@ -426,7 +528,8 @@ def main():
 
     def reference(net):
         if args.reuse == "function" and new_signature[net] in carrier:
-            return carrier[new_signature[net]][1]
+            if net in proved:
+                return carrier[new_signature[net]][1]
         if net in new_netlist.inputs:
             return carrier.get(("port", net), f"port {net}")
         name, pin = new.driver[net]
@@ -465,9 +568,27 @@ def main():
             out.write(f"endpoint {name} {pin} {ref}\n")
         used = {c[2] for c in connections} | {e[2] for e in endpoints}
         if args.reuse == "function":
-            for word, (rank, ref) in sorted(carrier.items(), key=lambda item: item[1][1]):
-                if ref in used and len(copies[word]) > 1:
-                    out.write(f"copies {ref} | {' | '.join(sorted(set(copies[word]) - {ref}))}\n")
+            # Copies are the nets of the buffer tree below a reused net, which are equal to it
+            # by structure.
+            children = defaultdict(list)
+            for cell, master in routed_netlist.cells.items():
+                if master.startswith("BUF") and not cell.startswith("hold"):
+                    pins = routed_netlist.pins[cell]
+                    source = next(n for p, n in pins.items() if directions[master][p] != "OUTPUT")
+                    children[source].append((cell, next(p for p in pins if directions[master][p] == "OUTPUT")))
+            for rank, ref in sorted(carrier.values(), key=lambda item: item[1]):
+                if ref not in used:
+                    continue
+                kind, *where = ref.split()
+                top = where[0] if kind == "port" else routed_netlist.pins[where[0]][where[1]]
+                tree = []
+                stack = [top]
+                while stack:
+                    for cell, pin in children[stack.pop()]:
+                        tree.append(f"pin {cell} {pin}")
+                        stack.append(routed_netlist.pins[cell][pin])
+                if tree:
+                    out.write(f"copies {ref} | {' | '.join(sorted(tree))}\n")
         else:
             for net in sorted(copies):
                 name, pin = routed.driver[net] if net in routed.driver else (None, None)
