@@ -272,8 +272,8 @@ the commit that adds the testbench.
        that only the banks' enables use at the banks, so the late index meets
        the lookup there.
      - the ECO's timing at SS (run eco-01)
-     - open: the enables end at -78.5 ps and the state gates at -75 ps after
-       the ECO (run eco-01)
+     - open: setup ends at -63.5 ps at SS after the ECO, at the state gates,
+       state registers and bank enables (run eco-02)
    * - T2
      - Legal traffic never sends a late result to a context that is not
        waiting, so the bench cannot reach the new drop, and mutants that
@@ -319,4 +319,5 @@ the commit that adds the testbench.
      - The table excepts only the exact names of the gates that the ECO
        removed, which its stage writes, and no fill pattern.
      - sign-off frozen on the ECO's top
-     - see run eco-01
+     - closed: frozen passes with the 4,346 removed gates as the only
+       exceptions (run eco-02)

@@ -204,7 +204,7 @@ stage reused on equal words carry other functions, which differ only on input
 patterns that the random words did not reach (the comparison of the final
 netlist shares the same blind spot). The same partial run passed lock, size,
 structure, design, placement, crossings, bench (15 of 15 on the patched RTL),
-grid and coverage. Run eco-02 builds every gate of a changed cone anew.
+grid and coverage. Run eco-02 proves each reused net before it is taken.
 
 Formal and bench
 ----------------

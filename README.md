@@ -55,19 +55,22 @@ release 1.1 filled the context and wrote its bank word. The change is a
 patch in `eco/`, applied to a copy of the RTL, and a functional ECO on
 release 1.1's routed top (`make eco-final`, `flow/hash_complex_eco/`), with
 its own sign-off configuration `signoff/hash_complex_eco.toml`. It is not
-signed off. In run eco-01 (commit 6cbc88d's scripts):
+signed off. In run eco-02 (commit 692aaf6):
 
 - The patched calendar is proved to leave a free or filled context and its
   bank word unchanged on a late result, and the proof fails on release
-  1.1's calendar. Survivor 100's proof no longer needs the late-result rule.
-- The ECO changes 1,548 endpoints, adds 10,694 cells and removes 4,293 dead
-  gates with every start cell in place: sign-off's frozen check passes.
-- Setup misses by 86.1 ps at SS at the calendars' state gates and bank
-  enables, and 24,549 nets were rerouted against a goal of 14,500.
-- The equivalence check did not prove the ECO's netlist equal to the patched
-  RTL; a comparison by simulation finds every endpoint equal.
+  1.1's calendar. Survivor 100's proof no longer needs the late-result rule
+  (run eco-01).
+- The ECO changes 1,548 endpoints, adds 10,596 cells and removes 4,346 dead
+  gates with every start cell in place. Sign-off's frozen check passes, and
+  its equiv check proves all 23,910 registers' next states equal to the
+  patched RTL's synthesized netlist.
+- Setup misses by 63.5 ps at SS at the calendars' state gates and bank
+  enables, and 25,769 nets were rerouted against a goal of 14,500.
 
-These four misses stand in `signoff/pending`. The tile is unchanged.
+These misses, and the equivalence step of CI whose checker does not decide
+the ECO's netlist (run eco-01), stand in `signoff/pending`. The tile is
+unchanged.
 
 ## Targets and results
 
@@ -159,7 +162,7 @@ estimates.
     context, which every bench run holds (`make calendar-rule`, run
     checks-16), and its RTL fills a free context on a late result where the
     interface specification drops it. The release 1.2 patch removes both
-    (run eco-01), but is not signed off.
+    (runs eco-01 and eco-02), but is not signed off.
   - A late result carries only its context's index, so a stray result one
     cycle after a late grant would fill the new owner's context. The
     specification's timing rule excludes it, and the bench checks the rule
