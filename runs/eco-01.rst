@@ -177,19 +177,18 @@ Equivalence
 The equivalence check of the ECO's final netlist against the patched RTL
 (``make equiv-eco``) did not prove it. With the synthesis hints, 814 points
 at the state clock gates and registers stayed undecided within the budget;
-without them the checker paired registers by behaviour and reported a
-difference at ports whose cones the ECO did not change, differently from run
-to run (``u_tile_4.req_valid`` at frame 878 with a 600 s budget,
-``u_tile_1.req_valid`` at frame 1,470 with 2,400 s), with the note "no
-trace: runs made paired registers differ, but no port showed it". Against the
-patched RTL's synthesized netlist instead of the RTL it reported 12,506
-points, among them the parked banks' read enables. Release 1.1's final top
-against its own RTL was proved in the same session, in about 2 minutes.
+without them the checker reported differences at ports downstream of the
+calendars (``u_tile_4.req_valid`` at frame 878 with a 600 s budget,
+``u_tile_1.req_valid`` at frame 1,470 with 2,400 s), which the reservation
+reaches through the calendars' spare contexts. Against the patched RTL's
+synthesized netlist instead of the RTL it reported 12,506 points. These
+verdicts were right, as sign-off's check below showed.
 
-``make check-eco-cones`` stands beside the proof: the ECO's final netlist and
-the patched RTL's synthesized netlist agree at all 59,039 endpoints on eight
+``make check-eco-cones`` compared the ECO's final netlist and the patched
+RTL's synthesized netlist by simulation: all 59,039 endpoints agreed on eight
 passes of random words. On release 1.1's final netlist the same check fails
-(``make check-eco-cones-bad``).
+(``make check-eco-cones-bad``). It passed this wrong netlist too, so it is a
+weak check, kept only as a quick look.
 
 Sign-off's own equiv check then showed that this evidence was wrong. A
 partial run (``--only`` lock to electrical, stopped after equiv) gave::

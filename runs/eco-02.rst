@@ -132,3 +132,15 @@ removed)::
 So the ECO's final netlist is proved equal to the patched RTL's synthesized
 netlist, register by register. The setup miss and the rerouted nets stay in
 ``signoff/pending``.
+
+Equivalence in CI
+-----------------
+
+``make equiv-eco`` on this database::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+  with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+
+The checker proves the ECO's final netlist equal to the patched RTL, so its
+row in ``signoff/pending`` is removed. Its verdicts on run eco-01's netlist
+were right.

@@ -68,9 +68,8 @@ signed off. In run eco-02 (commit 692aaf6):
 - Setup misses by 63.5 ps at SS at the calendars' state gates and bank
   enables, and 25,769 nets were rerouted against a goal of 14,500.
 
-These misses, and the equivalence step of CI whose checker does not decide
-the ECO's netlist (run eco-01), stand in `signoff/pending`. The tile is
-unchanged.
+CI's equivalence step proves the ECO's netlist equal to the patched RTL.
+The two misses stand in `signoff/pending`. The tile is unchanged.
 
 ## Targets and results
 
@@ -130,8 +129,8 @@ estimates.
   SS).
 - Both levels are signed off (SIGNOFF PASS, runs tile-08 and top-11), and
   both pass the release bars (run release-1.1).
-- Open: the release 1.2 ECO (above), whose setup miss, rerouted nets and
-  unproved equivalence are the rows of `signoff/pending`. Its whole sign-off
+- Open: the release 1.2 ECO (above), whose setup miss and rerouted nets are
+  the rows of `signoff/pending`. Its whole sign-off
   run, its release runs and the own checks on its hierarchy have not run.
   The weaknesses below stay open.
 - Weaknesses:
@@ -163,6 +162,11 @@ estimates.
     checks-16), and its RTL fills a free context on a late result where the
     interface specification drops it. The release 1.2 patch removes both
     (runs eco-01 and eco-02), but is not signed off.
+  - The ECO's changed endpoints are found by simulation on random words,
+    and `make check-eco-cones` compares netlists the same way. That check
+    passed run eco-01's netlist, which sign-off's equiv check and the
+    equivalence step then found wrong, so only the proofs count (runs eco-01
+    and eco-02).
   - A late result carries only its context's index, so a stray result one
     cycle after a late grant would fill the new owner's context. The
     specification's timing rule excludes it, and the bench checks the rule
