@@ -83,6 +83,12 @@ doc-picture: top-final
 	convert $(BUILD)/hash_complex/reports/final.png -resize 800x doc/layout.png
 	cp $(BUILD)/checks/ir/ir_top.png $(BUILD)/checks/ir/ir_tile.png doc/
 
+# The ECO's final top, from the same picture step.
+.PHONY: doc-picture-eco
+
+doc-picture-eco: eco-final
+	convert $(ECO_BUILD)/reports/final.png -resize 800x doc/layout_eco.png
+
 # SIGN-OFF'S DROP MAPS
 # Drawn from the voltage files of the last make signoff, in the own check's colours.
 .PHONY: doc-ir-signoff

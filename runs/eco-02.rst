@@ -144,3 +144,6 @@ Equivalence in CI
 The checker proves the ECO's final netlist equal to the patched RTL, so its
 row in ``signoff/pending`` is removed. Its verdicts on run eco-01's netlist
 were right.
+
+The routed top after the ECO is ``doc/layout_eco.png`` (``make
+doc-picture-eco``); at this scale it shows the same layout as release 1.1's.
