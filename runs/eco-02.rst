@@ -147,3 +147,41 @@ were right.
 
 The routed top after the ECO is ``doc/layout_eco.png`` (``make
 doc-picture-eco``); at this scale it shows the same layout as release 1.1's.
+
+Partial sign-off run
+--------------------
+
+``signoff run signoff/hash_complex_eco.toml --only
+lock,slack,electrical,corners,parasitics,ir,power,routing,rtl,placement,macros,grid
+-j 4`` on the same database, beside CI:
+
+::
+
+  PASS  rtl          6 of 6 items passed, 652 s
+  PASS  power        3 of 3 items passed, 1350 s
+  PASS  electrical   13 of 13 items passed, 1487 s
+  OPEN  slack        35 of 36 items passed, 1491 s
+          fail setup/func/SS: -0.055703 ns (at least 0), u_rsp_xbar.column_valid[1]$_DFF_P_/QN to
+          u_calendar_1.u_recirc_0.u_macro/wen_in; 27 of 53981 endpoints miss, by 0.2801 ns in all
+  PASS  ir           2 of 2 items passed, 1916 s
+
+lock, placement, grid, macros, corners and parasitics passed too. Hold passes
+in both modes at SS and FF. The drop at the SRAMs' Liberty power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Release 1.1 (run top-11)
+     - After the ECO
+     - Limit
+   * - VDD
+     - 1.58% (11.1 mV)
+     - 1.57% (11.0 mV)
+     - 1.8%
+   * - VSS
+     - 1.54% (10.8 mV)
+     - 1.53% (10.7 mV)
+     - 1.8%
+
+The ECO's figures are the worst nodes of sign-off's voltage files.

@@ -65,8 +65,11 @@ signed off. In run eco-02 (commit 692aaf6):
   gates with every start cell in place. Sign-off's frozen check passes, and
   its equiv check proves all 23,910 registers' next states equal to the
   patched RTL's synthesized netlist.
-- Setup misses by 63.5 ps at SS at the calendars' state gates and bank
-  enables, and 25,769 nets were rerouted against a goal of 14,500.
+- Setup misses by 55.7 ps at SS in sign-off (27 endpoints, the worst at a
+  context bank's enable; -63.5 ps in the flow), and
+  25,769 nets were rerouted against a goal of 14,500. Hold, electrical,
+  power, rtl and the drop (1.57% VDD, 1.53% VSS against 1.8%) pass in a
+  partial sign-off run.
 
 CI's equivalence step proves the ECO's netlist equal to the patched RTL.
 The two misses stand in `signoff/pending`. The tile is unchanged.
