@@ -115,7 +115,7 @@ reports at both corners in `runs/reports/`. Times are at SS unless noted.
 | channels between tiles | at most 12 um | 11.66 um (columns), 11.61 um (rows) | top-10 |
 | outline | about 3:2, long side north; goals 10,940 and 185,700 um2 | 521.0 x 356.4 um (1.46), 185,681.5 um2; tile 10,937.9 um2 | top-11, tile-08 |
 | layers | tiles M1 to M6, top M1 to M7 | as specified | sign-off routing |
-| CI from a fresh clone | passes, about 30 minutes | 9 of 9 steps in 1,958 s (commit 479bdc7, machine otherwise idle) | `.ci/run` |
+| CI from a fresh clone | passes, about 30 minutes | 14 of 14 steps in 2,635 s with the ECO (commit 692aaf6, beside a partial sign-off run); 9 of 9 in 1,958 s before it (commit 479bdc7, machine otherwise idle) | `.ci/run` |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -177,9 +177,10 @@ estimates.
   - Sign-off's drc runs the deck on 382 of the top's 1,908 windows and 36
     of the tile's 120.
   - The testbench's runs still repeat some blocks of the same shape.
-  - CI took 1,958 s from a fresh clone of commit 479bdc7 on an otherwise
-    idle machine, 158 s over its 30-minute aim (2,251 s for commit 3536fc3
-    beside the top's release run).
+  - CI took 2,635 s from a fresh clone of commit 692aaf6, which adds the
+    ECO's build, flow gate, comparison and proof, beside a partial sign-off
+    run: 835 s over its 30-minute aim. Before the ECO it took 1,958 s on an
+    otherwise idle machine (commit 479bdc7).
 
 ## Using it
 
