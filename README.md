@@ -176,7 +176,10 @@ estimates.
     (design review T4).
   - Sign-off's drc runs the deck on 382 of the top's 1,908 windows and 36
     of the tile's 120.
-  - The testbench's runs still repeat some blocks of the same shape.
+  - The testbench's runs still repeat some blocks of the same shape. The
+    ECO stage's script repeats its extraction and route blocks, its GDS rule
+    mirrors the top's, and the late-result proof's harness mirrors survivor
+    100's.
   - CI took 2,635 s from a fresh clone of commit 692aaf6, which adds the
     ECO's build, flow gate, comparison and proof, beside a partial sign-off
     run: 835 s over its 30-minute aim. Before the ECO it took 1,958 s on an
