@@ -165,8 +165,12 @@ lock,slack,electrical,corners,parasitics,ir,power,routing,rtl,placement,macros,g
           u_calendar_1.u_recirc_0.u_macro/wen_in; 27 of 53981 endpoints miss, by 0.2801 ns in all
   PASS  ir           2 of 2 items passed, 1916 s
 
-lock, placement, grid, macros, corners and parasitics passed too. Hold passes
-in both modes at SS and FF. The drop at the SRAMs' Liberty power:
+lock, placement, grid, macros, corners, parasitics and routing (2,425 s)
+passed too, and the run ended::
+
+  SIGNOFF PARTIAL hash_complex-eco (not signed off): 11 passed; open: slack
+
+Hold passes in both modes at SS and FF (+10.7 ps at worst). The drop at the SRAMs' Liberty power:
 
 .. list-table::
    :header-rows: 1

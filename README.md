@@ -68,8 +68,8 @@ signed off. In run eco-02 (commit 692aaf6):
 - Setup misses by 55.7 ps at SS in sign-off (27 endpoints, the worst at a
   context bank's enable; -63.5 ps in the flow), and
   25,769 nets were rerouted against a goal of 14,500. Hold, electrical,
-  power, rtl and the drop (1.57% VDD, 1.53% VSS against 1.8%) pass in a
-  partial sign-off run.
+  power, rtl, routing and the drop (1.57% VDD, 1.53% VSS against 1.8%) pass
+  in a partial sign-off run.
 
 CI's equivalence step proves the ECO's netlist equal to the patched RTL.
 The two misses stand in `signoff/pending`. The tile is unchanged.
