@@ -46,12 +46,14 @@ $(ECO_BUILD)/cones.txt: $(ECO_BUILD)/cones.sha
 	cat $(ECO_REPORTS)/cones.log
 
 # EDIT, PLACEMENT, ROUTE AND REPAIR ON THE ROUTED TOP
+ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
+
 $(ECO_BUILD)/5_eco.sha: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_SS.spef $(ECO_BUILD)/cones.txt \
-  flow/$(ECO_TOP)/eco.tcl $(ECO_SETUP) $(TOP_TILE_VIEWS) top-stamps
+  flow/$(ECO_TOP)/eco.tcl $(ECO_SETUP) $(ECO_REPAIR_SETTINGS) $(TOP_TILE_VIEWS) top-stamps
 	$(top_stamp)
 
 $(ECO_BUILD)/5_eco.odb $(ECO_BUILD)/5_eco.def &: $(ECO_BUILD)/5_eco.sha
-	$(LAYPNR) -threads $(TOP_PNR_THREADS) -no_splash -exit -log $(ECO_REPORTS)/5_eco.log flow/$(ECO_TOP)/eco.tcl
+	ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) $(LAYPNR) -threads $(TOP_PNR_THREADS) -no_splash -exit -log $(ECO_REPORTS)/5_eco.log flow/$(ECO_TOP)/eco.tcl
 
 # FINAL DATABASE, NETLISTS AND PARASITICS
 ECO_FINAL := $(foreach ext,odb def v phys.v,$(ECO_BUILD)/6_final.$(ext)) \
