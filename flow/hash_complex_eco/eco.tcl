@@ -445,6 +445,14 @@ proc repair_eco_timing {design} {
   unset_dont_touch [get_nets $held_nets]
 }
 
+# Settings of the router's own for these repairs, from the file that ECO_REPAIR_SETTINGS names
+# (none where it is unset): at their defaults the repairs stopped on extracted wires with the
+# ECO's worst endpoint 64 ps short, as further steps were rated to cost more area than the
+# time that they gained (run eco-02).
+if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne ""} {
+  source $::env(ECO_REPAIR_SETTINGS)
+}
+
 global_route -start_incremental
 set held_nets {}
 foreach net [$block getNets] {
