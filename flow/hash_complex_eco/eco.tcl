@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 
 # START CELLS
 set start_cells {}
+set start_masters {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # TIMING BEFORE THE EDITS
@@ -106,74 +108,84 @@ foreach endpoint $endpoints {
 }
 
 # DEAD GATES
-# A gate is removed once none of its outputs has a load; its inputs' nets are then looked at
-# in turn. Registers, clock gates, macros and blocks stay.
+# remove_dead_gates NETS SPARE: removes each gate none of whose outputs has a load, starting
+# from the drivers of NETS, and looks at its inputs' nets in turn. Registers, clock gates, macros
+# and blocks stay. With SPARE set, buffers stay too, and their output nets are returned: the
+# leaves of a signal's buffer tree that fed removed gates can then feed the new gates near them.
 set removed {}
-while {[llength $orphans]} {
-  set net [lindex $orphans 0]
-  set orphans [lrange $orphans 1 end]
-  if {[catch {$net getName}] || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver NULL
-  set loaded 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    } else {
-      set loaded 1
-    }
-  }
-  if {$loaded || $driver eq "NULL"} {
-    continue
-  }
-  set master [$driver getMaster]
-  if {[$master getType] ne "CORE" || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
-    continue
-  }
-  set used 0
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+proc remove_dead_gates {orphans spare} {
+  global removed touched
+  set spared {}
+  while {[llength $orphans]} {
+    set net [lindex $orphans 0]
+    set orphans [lrange $orphans 1 end]
+    if {[catch {$net getName}] || [llength [$net getBTerms]]} {
       continue
     }
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other getIoType] ne "OUTPUT"} {
+    set driver NULL
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        set loaded 1
+      }
+    }
+    if {$loaded || $driver eq "NULL"} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+      continue
+    }
+    if {$spare && [regexp {^BUF} [$master getName]]} {
+      lappend spared $net
+      continue
+    }
+    set used 0
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other getIoType] ne "OUTPUT"} {
+            set used 1
+          }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
           set used 1
         }
+      } else {
+        lappend inputs [$iterm getNet]
       }
-      if {[llength [[$iterm getNet] getBTerms]]} {
-        set used 1
+    }
+    if {$used} {
+      continue
+    }
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
       }
-    } else {
-      lappend inputs [$iterm getNet]
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+      dict unset touched [$output getName]
+      odb::dbNet_destroy $output
+    }
+    foreach input $inputs {
+      dict set touched [$input getName] 1
+      lappend orphans $input
     }
   }
-  if {$used} {
-    continue
-  }
-  set outputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-      lappend outputs [$iterm getNet]
-    }
-  }
-  lappend removed [$driver getName]
-  odb::dbInst_destroy $driver
-  foreach output $outputs {
-    dict unset touched [$output getName]
-    odb::dbNet_destroy $output
-  }
-  foreach input $inputs {
-    dict set touched [$input getName] 1
-    lappend orphans $input
-  }
+  return $spared
 }
-puts "ECO: [llength $removed] dead gates removed"
-set listing [open $reports/eco_removed.txt w]
-puts $listing [join [lsort $removed] \n]
-close $listing
+
+set spared [remove_dead_gates $orphans 1]
+puts "ECO: [llength $removed] dead gates removed, [llength $spared] buffers kept for the new loads"
 
 # Copies of each reused signal, by net name, with the cell that drives each copy.
 set copies_of {}
@@ -299,51 +311,14 @@ foreach {owner iterm} $loads {
 }
 puts "ECO: $moved_loads new loads moved to a nearer copy of their signal"
 
-set place [new_cell_spots $new_names]
+# Kept buffers that took no new load go too, with what fed only them.
+remove_dead_gates $spared 0
+puts "ECO: [llength $removed] dead gates removed in all"
+set listing [open $reports/eco_removed.txt w]
+puts $listing [join [lsort $removed] \n]
+close $listing
 
-# MACRO INPUT CONES
-# New cells whose every load is a macro's input, or another such cell, go to that input: the
-# late result index then meets the context bank's enable lookup next to the bank, and the early
-# waiting bits travel instead.
-set macro_cone {}
-set grown 1
-while {$grown} {
-  set grown 0
-  foreach name $new_names {
-    if {[dict exists $macro_cone $name]} {
-      continue
-    }
-    set target {}
-    set only_macros 1
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load getIoType] eq "OUTPUT"} {
-          continue
-        }
-        set load_name [[$load getInst] getName]
-        if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
-          lassign [$load getAvgXY] found x y
-          set target [list $x $y]
-        } elseif {[dict exists $macro_cone $load_name]} {
-          set target [dict get $macro_cone $load_name]
-        } else {
-          set only_macros 0
-        }
-      }
-    }
-    if {$only_macros && [llength $target]} {
-      dict set macro_cone $name $target
-      set grown 1
-    }
-  }
-}
-dict for {name target} $macro_cone {
-  dict set place $name $target
-}
-puts "ECO: [dict size $macro_cone] new cells placed at the macro inputs that they alone feed"
+set place [new_cell_spots $new_names]
 
 foreach name $new_names {
   set inst [$block findInst $name]
@@ -356,9 +331,10 @@ foreach name $new_names {
 # place_new_cells: legal sites for the cells that the ECO added, every start cell held FIRM.
 # Any start cell that a repair shifted goes back to its start place first; the count is printed
 # and should be 0.
-proc place_new_cells {} {
+# restore_start_places: every start cell that a repair shifted goes back to its start place;
+# the count is printed.
+proc restore_start_places {} {
   global start_cells
-  set locked {}
   set restored 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -368,13 +344,21 @@ proc place_new_cells {} {
       $inst setLocation $x $y
       incr restored
     }
+  }
+  puts "ECO: $restored start cells put back where they started"
+}
+
+proc place_new_cells {} {
+  global start_cells
+  set locked {}
+  restore_start_places
+  foreach inst [[ord::get_db_block] getInsts] {
     set status [$inst getPlacementStatus]
     if {[dict exists $start_cells [$inst getName]] && $status ni {FIRM LOCKED FIXED COVER}} {
       $inst setPlacementStatus FIRM
       lappend locked $inst $status
     }
   }
-  puts "ECO: $restored start cells put back where they started"
   detailed_placement
   foreach {inst status} $locked {
     $inst setPlacementStatus $status
@@ -417,27 +401,112 @@ unset_case_analysis [get_ports $scan_enable]
 report_hold "ECO at global route, scan_en free" $timing_corners
 set_case_analysis 0 [get_ports $scan_enable]
 
+# START CELL SIZES
+# keep_start_cells_in_place: a start cell that a repair made larger keeps its new size only
+# where the larger cell fits beside the other start cells and blocks, inside its row, at its
+# start place; otherwise, and for any start cell made smaller, its start size comes back. So
+# no start cell moves: the ECO's own cells are legalized around them afterwards. Start cells
+# that the resizing shifted go back to their start places first. Run with fill removed.
+proc keep_start_cells_in_place {} {
+  global start_masters
+  restore_start_places
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set rows {}
+  set blocks {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend blocks $entry
+    } elseif {[dict exists $start_masters $name]} {
+      dict lappend rows [$box yMin] $entry
+    }
+    if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  set row_ends {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set kept 0
+  set restored 0
+  foreach inst $resized {
+    set start_master [$db findMaster [dict get $start_masters [$inst getName]]]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set fits [expr {[[$inst getMaster] getWidth] >= [$start_master getWidth] && [dict exists $row_ends $y0]}]
+    if {$fits} {
+      lassign [dict get $row_ends $y0] row_x0 row_x1
+      set fits [expr {$x0 >= $row_x0 && $x1 <= $row_x1}]
+    }
+    # A cell of a guided group stays inside its region.
+    if {$fits && [$inst getGroup] ne "NULL" && [[$inst getGroup] getRegion] ne "NULL"} {
+      set inside 0
+      foreach region_box [[[$inst getGroup] getRegion] getBoundaries] {
+        if {$x0 >= [$region_box xMin] && $x1 <= [$region_box xMax] && $y0 >= [$region_box yMin] && $y1 <= [$region_box yMax]} {
+          set inside 1
+        }
+      }
+      set fits $inside
+    }
+    foreach other [concat [dict get $rows $y0] $blocks] {
+      if {!$fits} {
+        break
+      }
+      lassign $other ox0 oy0 ox1 oy1 other_inst
+      if {$other_inst ne $inst && $ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      incr kept
+    } else {
+      $inst swapMaster $start_master
+      incr restored
+    }
+  }
+  puts "ECO: $kept start cells keep a larger size in place, $restored get their start size back"
+}
+
 # REPAIR OF THE NEW LOGIC
-# repair_eco_timing DESIGN: the repairs of one round. The new cones come from synthesis at its
+# repair_eco_timing EXTRACTED: the repairs of one round. The new cones come from synthesis at its
 # smallest sizes, and some reach far. First start cells are held, and so are the nets that the
 # ECO did not touch, so the repairs size and buffer only the ECO's own cells and the nets that
-# they drive or load. Then start cells on the new cones' paths may take the other threshold in
-# place, which keeps their size and pins: resizing them, even to the same footprint, shifted
-# 1,753 of them. No repair moves a cell or takes one out. With
-# DESIGN set, slew and load are repaired first. That is done only on extracted wires, since on
+# they drive or load. Then start cells on late paths may take the other threshold. On
+# extracted wires they may also take a larger size, which keep_start_cells_in_place keeps only
+# where it fits at the start place (left free to resize, the repairs shifted 1,753 start cells
+# in run eco-01), and the ECO's own cells are repaired once more around the sizes that came
+# back. On the global routes' estimates the whole top reads slower than it is, and resizing
+# there took 11,208 start cells. No repair moves a cell or takes one out. With EXTRACTED set,
+# slew and load are repaired first. That is done only on extracted wires, since on
 # the global routes' estimates it strung buffers along the result index's nets that cost the
 # new cones about 100 ps.
-proc repair_eco_timing {design} {
+proc repair_eco_timing {extracted} {
   global eco_prefix held_nets eco_setup_margin hold_margin scan_enable
   set_dont_touch [get_cells -filter "name !~ ${eco_prefix}*" *]
   set_dont_touch [get_nets $held_nets]
-  if {$design} {
+  if {$extracted} {
     repair_design
   }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   unset_dont_touch [get_cells *]
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
-  set_dont_touch [get_cells -filter "name !~ ${eco_prefix}*" *]
+  if {$extracted} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence size,vt_swap -skip_size_down
+    keep_start_cells_in_place
+    set_dont_touch [get_cells -filter "name !~ ${eco_prefix}*" *]
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  } else {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+    set_dont_touch [get_cells -filter "name !~ ${eco_prefix}*" *]
+  }
   unset_case_analysis [get_ports $scan_enable]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_cell_moves
   set_case_analysis 0 [get_ports $scan_enable]
