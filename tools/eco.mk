@@ -46,14 +46,14 @@ $(ECO_BUILD)/cones.txt: $(ECO_BUILD)/cones.sha
 	cat $(ECO_REPORTS)/cones.log
 
 # EDIT, PLACEMENT, ROUTE AND REPAIR ON THE ROUTED TOP
-ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
+ECO_ROUTER_SETTINGS := tools/eco_router.tcl
 
 $(ECO_BUILD)/5_eco.sha: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_SS.spef $(ECO_BUILD)/cones.txt \
-  flow/$(ECO_TOP)/eco.tcl $(ECO_SETUP) $(ECO_REPAIR_SETTINGS) $(TOP_TILE_VIEWS) top-stamps
+  flow/$(ECO_TOP)/eco.tcl $(ECO_SETUP) $(ECO_ROUTER_SETTINGS) $(TOP_TILE_VIEWS) top-stamps
 	$(top_stamp)
 
 $(ECO_BUILD)/5_eco.odb $(ECO_BUILD)/5_eco.def &: $(ECO_BUILD)/5_eco.sha
-	ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) $(LAYPNR) -threads $(TOP_PNR_THREADS) -no_splash -exit -log $(ECO_REPORTS)/5_eco.log flow/$(ECO_TOP)/eco.tcl
+	ECO_ROUTER_SETTINGS=$(ECO_ROUTER_SETTINGS) $(LAYPNR) -threads $(TOP_PNR_THREADS) -no_splash -exit -log $(ECO_REPORTS)/5_eco.log flow/$(ECO_TOP)/eco.tcl
 
 # FINAL DATABASE, NETLISTS AND PARASITICS
 ECO_FINAL := $(foreach ext,odb def v phys.v,$(ECO_BUILD)/6_final.$(ext)) \
@@ -68,18 +68,10 @@ $(ECO_FINAL) &: $(ECO_BUILD)/6_final.sha
 
 # GDS AND PICTURE
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def build/hash_tile/6_final.gds flow/lib/gds_merge.py
-	$(PYTHON_EXE) flow/lib/gds_merge.py --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	  --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,L R,--lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(foreach lef,$(TOP_SRAM_LEFS) $(abspath build/hash_tile/views/hash_tile.lef),--lef $(lef)) \
-	  $(foreach vt,L R,--cells $(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --cells $(abspath build/hash_tile/6_final.gds) --allow-empty 'fakeregfile_*' \
-	  --def $< --out $@ > $(ECO_REPORTS)/6_final_gds.log 2>&1
+	$(call top_gds,$<,$@,$(ECO_REPORTS)/6_final_gds.log)
 
 $(ECO_REPORTS)/final.png: $(ECO_BUILD)/6_final.def flow/$(TOP)/picture.tcl flow/lib/kit.tcl $(TOP_TILE_VIEWS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PNG=$(abspath $@) \
-	$(OPENROAD) -no_init -no_splash -threads $(TOP_PNR_THREADS) -gui flow/$(TOP)/picture.tcl > $(ECO_REPORTS)/final_picture.log 2>&1
-	test -s $@
+	$(call top_picture,$(ECO_BUILD)/6_final.def,$@,$(ECO_REPORTS)/final_picture.log)
 
 # EQUIVALENCE OF THE ECO'S NETLIST WITH THE PATCHED RTL
 .PHONY: equiv-eco

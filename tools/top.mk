@@ -129,16 +129,21 @@ $(TOP_FINAL) &: $(TOP_BUILD)/6_final.sha
 # cells stay empty in the merged GDS.
 PYTHON_EXE ?= python3
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def build/hash_tile/6_final.gds flow/lib/gds_merge.py
-	$(PYTHON_EXE) flow/lib/gds_merge.py --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
+# top_gds DEF,GDS,LOG: the merged GDS of a top-level DEF (also for the ECO's top)
+top_gds = $(PYTHON_EXE) flow/lib/gds_merge.py --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,L R,--lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach lef,$(TOP_SRAM_LEFS) $(abspath build/hash_tile/views/hash_tile.lef),--lef $(lef)) \
 	  $(foreach vt,L R,--cells $(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --cells $(abspath build/hash_tile/6_final.gds) --allow-empty 'fakeregfile_*' \
-	  --def $< --out $@ > $(TOP_REPORTS)/6_final_gds.log 2>&1
+	  --def $(1) --out $(2) > $(3) 2>&1
+
+# top_picture DEF,PNG,LOG: the picture of a top-level DEF
+top_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) \
+	$(OPENROAD) -no_init -no_splash -threads $(TOP_PNR_THREADS) -gui flow/$(TOP)/picture.tcl > $(3) 2>&1 && test -s $(2)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def build/hash_tile/6_final.gds flow/lib/gds_merge.py
+	$(call top_gds,$<,$@,$(TOP_REPORTS)/6_final_gds.log)
 
 $(TOP_REPORTS)/final.png: $(TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl flow/lib/kit.tcl $(TOP_TILE_VIEWS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$(abspath $@) \
-	$(OPENROAD) -no_init -no_splash -threads $(TOP_PNR_THREADS) -gui flow/$(TOP)/picture.tcl > $(TOP_REPORTS)/final_picture.log 2>&1
-	test -s $@
+	$(call top_picture,$(TOP_BUILD)/6_final.def,$@,$(TOP_REPORTS)/final_picture.log)
