@@ -514,12 +514,12 @@ proc repair_eco_timing {extracted} {
   unset_dont_touch [get_nets $held_nets]
 }
 
-# Settings of the router's own for these repairs, from the file that ECO_REPAIR_SETTINGS names
+# Settings of the router's own for these repairs, from the file that ECO_ROUTER_SETTINGS names
 # (none where it is unset): at their defaults the repairs stopped on extracted wires with the
 # ECO's worst endpoint 64 ps short, as further steps were rated to cost more area than the
 # time that they gained (run eco-02).
-if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne ""} {
-  source $::env(ECO_REPAIR_SETTINGS)
+if {[info exists ::env(ECO_ROUTER_SETTINGS)] && $::env(ECO_ROUTER_SETTINGS) ne ""} {
+  source $::env(ECO_ROUTER_SETTINGS)
 }
 
 global_route -start_incremental
@@ -536,25 +536,102 @@ estimate_parasitics -global_routing
 report_corners "ECO repaired at global route" $timing_corners
 
 # FILL AND DETAILED ROUTE
-filler_placement $fill_cells
-global_connect
-check_placement
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $signal_top_layer \
-  -verbose 1
-check_antennas -report_file $reports/5_route_antennas.rpt
+# route_filled NAME: fill, supply connections and the detailed route of the nets without
+# wires, with reports NAME_drc.rpt and NAME_antennas.rpt
+proc route_filled {name} {
+  global fill_cells reports signal_top_layer
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route -output_drc $reports/${name}_drc.rpt -bottom_routing_layer M2 -top_routing_layer $signal_top_layer \
+    -verbose 1
+  check_antennas -report_file $reports/${name}_antennas.rpt
+}
 
+# extract_and_read NAME: extraction into NAME.spef, read back with the functional constraints
+proc extract_and_read {name} {
+  global build rc_rules
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+  read_budgets
+}
+
+route_filled 5_route
 save_stage $build 5_edit
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/5_edit.spef
-read_spef $build/5_edit.spef
-read_budgets
+# The list of write clock buffers is written anew in every run, empty if none is added.
+close [open $reports/eco_clock_cells.txt w]
+extract_and_read 5_edit
 report_corners "ECO routed" $timing_corners
 
+# same_pins MASTER MASTER: whether two masters have one outline and every pin's shapes alike
+proc same_pins {first second} {
+  if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} {
+    return 0
+  }
+  foreach mterm [$first getMTerms] {
+    set other [$second findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach pair [list $mterm $other] {
+      set boxes {}
+      foreach mpin [$pair getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# WRITE CLOCK DELAY
+# delay_bank_write_clocks: a context bank whose write enable misses setup on the extracted
+# wires takes its write clock through one more buffer, placed at its write clock pin; its read
+# clock stays on its own SRAM clock buffer. The enable's lookup follows the result index,
+# which reaches calendar 1 last, and the bank's write pins had 47 ps or more of hold slack at
+# FF there (run eco-03); two buffers took 46 ps of it at FF and left the write data 0.7 ps.
+# The buffers are clock cells, so the repairs hold them like start cells, and the frozen table
+# names each one and each bank whose write clock it drives.
+set wclk_buffer BUFx2_ASAP7_75t_L
+proc delay_bank_write_clocks {} {
+  global wclk_buffer reports
+  set block [ord::get_db_block]
+  set delayed 0
+  set names {}
+  foreach bank [get_cells u_calendar_*.u_recirc_*.u_macro] {
+    set name [get_full_name $bank]
+    set slack [get_property [get_pins $name/wen_in] slack_max]
+    if {$slack >= 0} {
+      continue
+    }
+    regexp {u_calendar_(\d+)\.u_recirc_(\d+)} $name -> calendar recirc
+    set iterm [$block findITerm $name/wclk]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [insert_buffer -buffer_cell $wclk_buffer -load_pins [get_pins $name/wclk] -location $location \
+      -buffer_name wclk_delay_${calendar}_${recirc} -net_name wclk_delay_${calendar}_${recirc}]
+    lappend names [get_full_name $buffer] $name
+    puts [format "ECO: write clock of %s delayed (write enable slack %.1f ps)" $name $slack]
+    incr delayed
+  }
+  puts "ECO: $delayed context bank write clocks delayed"
+  set listing [open $reports/eco_clock_cells.txt w]
+  puts $listing [join [lsort $names] \n]
+  close $listing
+}
+
 # REPAIR ON EXTRACTED WIRES
-# As on global routes, with slew and load repaired too. Nets of new, resized or swapped cells
-# lose their wires and are routed again.
+# As on global routes, with slew and load repaired too. Nets of new and resized cells lose
+# their wires and are routed again; a threshold swap keeps them.
 set setup_slack [worst_slack -max]
 unset_case_analysis [get_ports $scan_enable]
 set hold_slack [worst_slack -min]
@@ -567,6 +644,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  delay_bank_write_clocks
   repair_eco_timing 1
   place_new_cells
 
@@ -574,6 +652,11 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    # A threshold swap in place keeps every pin where it was, and the wires with it.
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+        && [same_pins [$db findMaster [lindex [dict get $before $name] 0]] [$inst getMaster]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -590,21 +673,13 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   }
   puts "ECO: wires of [dict size $changed] nets of repaired cells removed"
   global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-  detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $signal_top_layer \
-    -verbose 1
-  check_antennas -report_file $reports/5_eco_antennas.rpt
+  route_filled 5_eco
 }
 
 save_stage $build 5_eco
 
 # TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/5_eco.spef
-read_spef $build/5_eco.spef
-read_budgets
+extract_and_read 5_eco
 $stage_report $reports 5_eco
 report_corners "after ECO" $timing_corners
 unset_case_analysis [get_ports $scan_enable]
