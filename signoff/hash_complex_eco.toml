@@ -44,11 +44,12 @@ reason = "the top's own flops are swapped to scan flops after the floorplan and 
 # Release 1.1's final top. The ECO adds and removes logic, so the netlist and its logic are not
 # held. Ports, pins and their order, the outline, the clock tree and every start cell's place
 # are. The except list, in its own file, names each gate that the ECO removed because the
-# changed registers no longer read it, and nothing else.
+# changed registers no longer read it, and each buffer that it added to a context bank's write
+# clock, and nothing else.
 [frozen]
 start = "build/hash_complex/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the gates excepted are the dead ends of the calendars' old fill and bank enable logic, removed by the ECO stage"
+reason = "the gates excepted are the dead ends of the calendars' old fill and bank enable logic, removed by the ECO stage, and the buffers that delay the write clocks of the context banks whose new write enable lookup missed setup (the read clocks are unchanged)"
 
 # ECO TARGETS
 # No start cell may move. New cells and rerouted nets are bounded at a tenth of the top's own
