@@ -10,7 +10,8 @@ review of the Floorplan and Power sections as changed for release 1.1, which
 had only the requirements, the changed plan and the built layout to work
 from. None of them breaks a requirement. T1 to T6 come from a review of the
 calendar patch of release 1.2, which had only the requirements, the interface
-specification's Contexts section and the patch to work from.
+specification's Contexts section and the patch to work from. T7 comes from
+reading the ECO's write clock change in run eco-03.
 
 Tests are testbench runs named by their plusarg. The assertions are the RTL's
 own (one arrival per stage per cycle, arrival in exactly the predicted cycle,
@@ -267,13 +268,18 @@ the commit that adds the testbench.
        takes 11 gates and 242 ps where release 1.1 took 3 gates and 47 ps,
        against +209 ps of slack at the worst bank.
      - high
-     - The enable is written as a lookup of the waiting bits by the index,
-       not as a gather of the 128 fill terms, and the ECO places the cells
-       that only the banks' enables use at the banks, so the late index meets
-       the lookup there.
-     - the ECO's timing at SS (run eco-01)
-     - open: setup ends at -63.5 ps at SS after the ECO, at the state gates,
-       state registers and bank enables (run eco-02)
+     - The enable stays a lookup of the waiting bits by the index. Eight
+       lookups by each column's registered index, the hit column picking one,
+       took the index off the path but not the layout: 8,083 new cells and
+       -510.7 ps at global route. The ECO stage instead takes each new load
+       from the nearest leaf of its signal's routed buffer tree, lets start
+       cells take a larger size where it fits at their place, and delays the
+       write clock of each context bank whose enable still misses by one
+       buffer, its read clock unchanged.
+     - the ECO's timing at SS and FF in the flow and in sign-off
+     - closed in the flow: +8.0 ps setup at SS, +10.8 ps hold at FF, five
+       banks' write clocks delayed (run eco-03); sign-off's whole run is
+       named in the README
    * - T2
      - Legal traffic never sends a late result to a context that is not
        waiting, so the bench cannot reach the new drop, and mutants that
@@ -320,4 +326,22 @@ the commit that adds the testbench.
        removed, which its stage writes, and no fill pattern.
      - sign-off frozen on the ECO's top
      - closed: frozen passes with the 4,346 removed gates as the only
-       exceptions (run eco-02)
+       exceptions (run eco-02). Since run eco-03 the list also names the
+       five write clock buffers and the five banks that they clock, since
+       sign-off reports a sink's new clock driver by the sink's name; an
+       exception names the bank for every kept item, its place included,
+       and only frozen's clock_tree item reported it.
+   * - T7
+     - A context bank whose write clock is delayed by a buffer writes later
+       than its read clock reads. A read and a write of one word in the same
+       cycle then still return the old word, as at zero delay, but the write
+       pins lose the buffer's delay of hold slack, and the SRAM view has no
+       check between its two clocks.
+     - medium
+     - Only banks whose enable misses setup get the buffer, one each; two
+       buffers left calendar 1's bank 1 with 0.7 ps of hold at FF and were
+       not kept.
+     - hold at FF in the flow and sign-off's slack; gate-level simulation
+       runs at zero delay and does not see it
+     - open as a limit of the SRAM view: hold at FF is +10.8 ps in the flow
+       (run eco-03)

@@ -221,7 +221,10 @@ kept in flops, not in the bank. The tag must be there because a second pass
 compares it while the context is still waiting, before any result exists. A
 context word can be written in the cycle in which a second pass reads it. The
 macro then returns the old word, and the state in flops still says waiting,
-so the old word is never returned.
+so the old word is never returned. In release 1.2's ECO, a context bank whose
+write enable missed setup takes its write clock through one buffer, while its
+read clock stays on the bank's own clock buffer (run eco-03): the write comes
+after the read in such a cycle, which keeps the old word.
 
 The kit's macros have typical timing views only (0.7 V, 25 C), and every
 figure that rests on them is an estimate. The views give 218 ps from read
