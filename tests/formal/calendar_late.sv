@@ -75,66 +75,9 @@ module calendar_late
   // COMMON START STATE
   // Both calendars start from one free state, with or without a reset. Every register and gate
   // latch pair is asserted equal, which makes the proof inductive at depth 1.
-  localparam int CONTROL = 29;
-
-  logic               first = 1'b1;
-  logic [CONTROL-1:0] same_control;
-
-  always_ff @(posedge clk) first <= 1'b0;
-
-  assign same_control = {
-    u_calendar.lowest_q == u_reference.lowest_q,
-    u_calendar.other_q == u_reference.other_q,
-    u_calendar.taken_q == u_reference.taken_q,
-    u_calendar.slot_count == u_reference.slot_count,
-    u_calendar.entry_valid == u_reference.entry_valid,
-    u_calendar.entry_outcome == u_reference.entry_outcome,
-    u_calendar.entry_context == u_reference.entry_context,
-    u_calendar.entry_tag == u_reference.entry_tag,
-    u_calendar.entry_word == u_reference.entry_word,
-    u_calendar.entry_select == u_reference.entry_select,
-    u_calendar.judged_valid == u_reference.judged_valid,
-    u_calendar.judged_parked == u_reference.judged_parked,
-    u_calendar.judged_context_read == u_reference.judged_context_read,
-    u_calendar.judged_miss == u_reference.judged_miss,
-    u_calendar.judged_context_valid == u_reference.judged_context_valid,
-    u_calendar.judged_context == u_reference.judged_context,
-    u_calendar.judged_tag == u_reference.judged_tag,
-    u_calendar.rsp_valid == u_reference.rsp_valid,
-    u_calendar.rsp_miss == u_reference.rsp_miss,
-    u_calendar.rsp_context == u_reference.rsp_context,
-    u_calendar.rsp_tag == u_reference.rsp_tag,
-    u_calendar.rsp_data == u_reference.rsp_data,
-    u_calendar.u_output_gate.u_icg.enable_latch == u_reference.u_output_gate.u_icg.enable_latch,
-    u_calendar.u_parked_0.u_macro.rdata_out == u_reference.u_parked_0.u_macro.rdata_out,
-    u_calendar.u_parked_1.u_macro.rdata_out == u_reference.u_parked_1.u_macro.rdata_out,
-    u_calendar.u_parked_2.u_macro.rdata_out == u_reference.u_parked_2.u_macro.rdata_out,
-    u_calendar.u_recirc_0.u_macro.rdata_out == u_reference.u_recirc_0.u_macro.rdata_out,
-    u_calendar.u_recirc_1.u_macro.rdata_out == u_reference.u_recirc_1.u_macro.rdata_out,
-    u_calendar.u_recirc_2.u_macro.rdata_out == u_reference.u_recirc_2.u_macro.rdata_out
-  };
-
-  always_comb begin
-    if (first) assume (&same_control);
-    control_state: assert (&same_control);
-  end
-
-  for (genvar k = 0; k < SLOTS; k++) begin : slot
-    logic [4:0] same;
-
-    assign same = {
-      u_calendar.g_slot[k].valid_q == u_reference.g_slot[k].valid_q,
-      u_calendar.g_slot[k].outcome_q == u_reference.g_slot[k].outcome_q,
-      u_calendar.g_slot[k].context_q == u_reference.g_slot[k].context_q,
-      u_calendar.g_slot[k].tag_q == u_reference.g_slot[k].tag_q,
-      u_calendar.g_slot[k].u_gate.u_icg.enable_latch == u_reference.g_slot[k].u_gate.u_icg.enable_latch
-    };
-
-    always_comb begin
-      if (first) assume (&same);
-      slot_state: assert (&same);
-    end
-  end
+  `define CALENDAR_A u_calendar
+  `define CALENDAR_B u_reference
+  `include "calendar_shared.svh"
 
   // CONTEXT ENTRIES AND THEIR BANK WORDS
   // A bank word is written only through the three recirculation write ports, with the same
@@ -172,20 +115,8 @@ module calendar_late
   end
 
   // BANK CONTENTS
-  // The read word is free and shared by both calendars, which is sound while the read pins and
-  // every write agree. The parked banks take only on-time results, which both calendars see.
-  assign u_calendar.u_parked_0.u_macro.word = bank_word[0];
-  assign u_calendar.u_parked_1.u_macro.word = bank_word[1];
-  assign u_calendar.u_parked_2.u_macro.word = bank_word[2];
-  assign u_calendar.u_recirc_0.u_macro.word = bank_word[3];
-  assign u_calendar.u_recirc_1.u_macro.word = bank_word[4];
-  assign u_calendar.u_recirc_2.u_macro.word = bank_word[5];
-  assign u_reference.u_parked_0.u_macro.word = bank_word[0];
-  assign u_reference.u_parked_1.u_macro.word = bank_word[1];
-  assign u_reference.u_parked_2.u_macro.word = bank_word[2];
-  assign u_reference.u_recirc_0.u_macro.word = bank_word[3];
-  assign u_reference.u_recirc_1.u_macro.word = bank_word[4];
-  assign u_reference.u_recirc_2.u_macro.word = bank_word[5];
+  // The read word is free and shared by both calendars (calendar_shared.svh), which is sound
+  // while the read pins and every write agree. The parked banks take only on-time results, which both calendars see.
 
   // PORTS AND BANK PINS
   always_comb begin

@@ -70,66 +70,9 @@ module calendar_pair
   // Both copies start from one free state, and no reset is required. Every register pair must
   // then stay equal, except the age of context 31 while that context is free, which the
   // mutant counts and the real calendar holds. These invariants make the proof inductive.
-  localparam int CONTROL = 29;
-
-  logic               first = 1'b1;
-  logic [CONTROL-1:0] same_control;
-
-  always_ff @(posedge clk) first <= 1'b0;
-
-  assign same_control = {
-    u_real.lowest_q == u_mutant.lowest_q,
-    u_real.other_q == u_mutant.other_q,
-    u_real.taken_q == u_mutant.taken_q,
-    u_real.slot_count == u_mutant.slot_count,
-    u_real.entry_valid == u_mutant.entry_valid,
-    u_real.entry_outcome == u_mutant.entry_outcome,
-    u_real.entry_context == u_mutant.entry_context,
-    u_real.entry_tag == u_mutant.entry_tag,
-    u_real.entry_word == u_mutant.entry_word,
-    u_real.entry_select == u_mutant.entry_select,
-    u_real.judged_valid == u_mutant.judged_valid,
-    u_real.judged_parked == u_mutant.judged_parked,
-    u_real.judged_context_read == u_mutant.judged_context_read,
-    u_real.judged_miss == u_mutant.judged_miss,
-    u_real.judged_context_valid == u_mutant.judged_context_valid,
-    u_real.judged_context == u_mutant.judged_context,
-    u_real.judged_tag == u_mutant.judged_tag,
-    u_real.rsp_valid == u_mutant.rsp_valid,
-    u_real.rsp_miss == u_mutant.rsp_miss,
-    u_real.rsp_context == u_mutant.rsp_context,
-    u_real.rsp_tag == u_mutant.rsp_tag,
-    u_real.rsp_data == u_mutant.rsp_data,
-    u_real.u_output_gate.u_icg.enable_latch == u_mutant.u_output_gate.u_icg.enable_latch,
-    u_real.u_parked_0.u_macro.rdata_out == u_mutant.u_parked_0.u_macro.rdata_out,
-    u_real.u_parked_1.u_macro.rdata_out == u_mutant.u_parked_1.u_macro.rdata_out,
-    u_real.u_parked_2.u_macro.rdata_out == u_mutant.u_parked_2.u_macro.rdata_out,
-    u_real.u_recirc_0.u_macro.rdata_out == u_mutant.u_recirc_0.u_macro.rdata_out,
-    u_real.u_recirc_1.u_macro.rdata_out == u_mutant.u_recirc_1.u_macro.rdata_out,
-    u_real.u_recirc_2.u_macro.rdata_out == u_mutant.u_recirc_2.u_macro.rdata_out
-  };
-
-  always_comb begin
-    if (first) assume (&same_control);
-    control_state: assert (&same_control);
-  end
-
-  for (genvar k = 0; k < SLOTS; k++) begin : slot
-    logic [4:0] same;
-
-    assign same = {
-      u_real.g_slot[k].valid_q == u_mutant.g_slot[k].valid_q,
-      u_real.g_slot[k].outcome_q == u_mutant.g_slot[k].outcome_q,
-      u_real.g_slot[k].context_q == u_mutant.g_slot[k].context_q,
-      u_real.g_slot[k].tag_q == u_mutant.g_slot[k].tag_q,
-      u_real.g_slot[k].u_gate.u_icg.enable_latch == u_mutant.g_slot[k].u_gate.u_icg.enable_latch
-    };
-
-    always_comb begin
-      if (first) assume (&same);
-      slot_state: assert (&same);
-    end
-  end
+  `define CALENDAR_A u_real
+  `define CALENDAR_B u_mutant
+  `include "calendar_shared.svh"
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : context_entry
     localparam bit MUTATED = c == 31;
@@ -154,20 +97,8 @@ module calendar_pair
 
   // BANK CONTENTS
   // The banks are written from the same inputs, so both copies hold the same words. A read
-  // gives both copies one free word, which is sound as long as their read pins agree, and
-  // that is asserted below.
-  assign u_real.u_parked_0.u_macro.word = bank_word[0];
-  assign u_real.u_parked_1.u_macro.word = bank_word[1];
-  assign u_real.u_parked_2.u_macro.word = bank_word[2];
-  assign u_real.u_recirc_0.u_macro.word = bank_word[3];
-  assign u_real.u_recirc_1.u_macro.word = bank_word[4];
-  assign u_real.u_recirc_2.u_macro.word = bank_word[5];
-  assign u_mutant.u_parked_0.u_macro.word = bank_word[0];
-  assign u_mutant.u_parked_1.u_macro.word = bank_word[1];
-  assign u_mutant.u_parked_2.u_macro.word = bank_word[2];
-  assign u_mutant.u_recirc_0.u_macro.word = bank_word[3];
-  assign u_mutant.u_recirc_1.u_macro.word = bank_word[4];
-  assign u_mutant.u_recirc_2.u_macro.word = bank_word[5];
+  // gives both copies one free word (calendar_shared.svh), which is sound as long as their
+  // read pins agree, and that is asserted below.
 
   // LATE RESULTS FOR CONTEXT 31
   // The interface specification keeps every late result ahead of its context's age-out,
