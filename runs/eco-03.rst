@@ -199,3 +199,131 @@ name, so the first try with the buffers alone failed its clock_tree item.
 The ECO's own nets already number 16,380 (12,095 routed after the edits and
 4,285 after the repair), more than the goal, and the router reroutes as many
 neighbours again. The goal stays missed and listed in ``signoff/pending``.
+
+Flow gate and equivalence
+-------------------------
+
+``make flow-gate-eco`` on the final database: 15 passed, 0 pending, 0
+failed (setup +8.0 ps in func at SS, hold +10.8 ps at FF in both modes, 0
+router violations). ``make equiv-eco``: EQUIVALENT (exit 0), the ECO's
+netlist against the patched RTL with ``scan_en`` held at 0. ``make
+check-eco-cones``: all 59,039 endpoints agree on 8 passes of 40,960 random
+words.
+
+Own checks on the ECO's hierarchy
+---------------------------------
+
+The own checks of ``make signoff``'s list, run one by one on the ECO's final
+top and release 1.1's final tile (the ``FINAL_CHECKS`` settings of the
+Makefile), beside the whole sign-off run below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-timing`` (flat, one session each)
+     - func SS setup +5.9 ps, hold +33.9 ps; func FF hold +10.7 ps; shift
+       SS setup +3,996.1 ps; shift FF hold +10.7 ps; insertion 470.1 to
+       532.6 ps (SS), skew 62.6 ps (SS) and 44.2 ps (FF); all PASS
+   * - ``check-vt``
+     - SLVT 0.00% of 547,931 cells
+   * - ``scan-shift``
+     - 40 of 40 top chains, 84,014 flops, 6,006 cycles
+   * - ``check-power``
+     - TT 274.8 mW, SS 228.6 mW (top 79.2 mW at TT, tiles 20.8 to 20.9 mW,
+       SRAMs 28.8 mW at 1.2 mW each)
+   * - ``check-ir``
+     - top 0.78% VDD and 0.72% VSS; sum at each tile copy 0.68 to 0.99%
+   * - ``xcheck``, ``reset-length``, ``calendar-rule-eco``
+     - pass; the reset-length check still shows release 1.1's case of a
+       one-cycle reset (design review T5); the calendar rule held on 12 of
+       12 bench runs of the patched copy
+
+``check-ir-signoff-power`` was not run on the ECO.
+
+The tile's release bars
+-----------------------
+
+``signoff run signoff/hash_tile.toml --release -j 4`` on this build's tile
+(final DEF SHA-256 ``16e0af1b32a08b5f...``, the tile of release 1.1) passed
+in 45 minutes, beside the ECO's whole run::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS hash_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+It ran on the session's build, not on a fresh clone.
+
+The ECO's whole sign-off run
+----------------------------
+
+``signoff run signoff/hash_complex_eco.toml --record -j 8`` on this database
+(built by the scripts of commit d72a27f; the fresh-clone CI build below gave
+a byte-identical final DEF), in 2 hours 50 minutes, beside the own checks, the tile's release
+run and one CI run::
+
+  PASS  frozen       7 of 7 items passed, 836 s
+  PASS  equiv        6 of 6 items passed, 845 s
+  PASS  rtl          6 of 6 items passed, 1185 s
+  PASS  bench        15 of 15 items passed, 1272 s
+  PASS  gatesim      24 of 24 items passed, 1680 s
+  PASS  lvs          7 of 7 items passed, 1911 s
+  PASS  slack        36 of 36 items passed, 2048 s
+  PASS  ir           2 of 2 items passed, 2785 s
+  PASS  mutants      2 of 2 items passed, 3179 s
+  PASS  drc          3 of 3 items passed, 4281 s
+  PASS  exceptions   3 of 3 items passed, 9005 s
+  PASS  routing      6 of 6 items passed, 10215 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail hash_tile: no run of its own has judged this GDS; see 'signoff help levels'
+  OPEN  goals        4 of 5 items passed, 0 s
+          fail nets_rerouted: 31546 (at most 14500) [open: ...]
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL hash_complex-eco (not signed off): 28 passed; failed: levels; open: goals;
+    not applicable: antenna, rebuilt, faults, record
+
+Lock, size, structure, design, placement, crossings, grid, coverage, macros,
+power, electrical, parasitics, corners, clocks, constrained and sdc passed
+too. Setup is +12.9 ps at SS in mode func (+155.7 ps at TT, +216.3 ps at
+FF) and hold +10.7 ps at FF, in both modes; the worst setup path of run
+eco-02 (-55.7 ps) is gone.
+
+levels failed because the tile's own run of this session had gone to
+``build/signoff/hash_tile.release``, where the check does not look. Without
+it the run counted no power for the eight tiles: its power figure,
+209.6 mW, is the top's own cells and the 24 SRAMs alone (macro power
+138.8 mW against 283.9 mW in release 1.1's release run). The same holds for
+run eco-02's partial run, whose power and drop figures therefore left the
+tiles' power out. The power, ir and levels checks are run again below,
+after a whole run of the tile into ``build/signoff/hash_tile``.
+
+CI from a fresh clone
+---------------------
+
+``.ci/run`` with an empty HOME on a fresh clone of commit c613a70, beside
+the whole sign-off run: 14 of 14 steps passed in 2,559 s (all, early,
+check-floorplan, check-bumps, scan-shift, flow-gate, equiv, eco-final,
+check-eco-frozen, flow-gate-eco, check-eco-cones, equiv-eco, function,
+formal). Its ECO build gave a final DEF byte-identical to this run's, with
+the same slacks (+8.0 ps setup at SS, +10.8 ps hold at FF).
+
+The tile's own run, then power, ir and levels again
+---------------------------------------------------
+
+``signoff run signoff/hash_tile.toml -j 8`` into ``build/signoff/hash_tile``
+(same tile, same GDS): SIGNOFF PASS, 28 passed, record 18 of 18. Then
+``signoff run signoff/hash_complex_eco.toml --only power,ir,levels --record
+-j 8`` on the ECO's database::
+
+  PASS  power        3 of 3 items passed, 937 s
+          note: each hash_tile counts with the 18.13 mW of its own run
+  PASS  ir           2 of 2 items passed, 1987 s
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       1 figures were written to runs/signoff.csv, not compared
+  figures: power_mw=354.61
+
+Sign-off's power is 354.6 mW (release 1.1: 354.3 mW), macro power 283.8 mW,
+and the worst drop 1.58% (11.1 mV) against the 1.8% share. With this run,
+every check of the ECO's top has passed but the nets_rerouted goal, which
+stays open in ``signoff/pending``. No single run has yet given the ECO's top
+a verdict with all of them.

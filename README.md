@@ -54,25 +54,41 @@ waiting, as the interface specification's Contexts section says, where
 release 1.1 filled the context and wrote its bank word. The change is a
 patch in `eco/`, applied to a copy of the RTL, and a functional ECO on
 release 1.1's routed top (`make eco-final`, `flow/hash_complex_eco/`), with
-its own sign-off configuration `signoff/hash_complex_eco.toml`. It is not
-signed off. In run eco-02 (commit 692aaf6):
+its own sign-off configuration `signoff/hash_complex_eco.toml`. The tile is
+unchanged. Release 1.2 is not named yet: its release runs and the
+fresh-clone `make signoff` have not run, and one ECO goal is missed. In run
+eco-03 (scripts of commit d72a27f, on the build of release 1.1):
 
 - The patched calendar is proved to leave a free or filled context and its
   bank word unchanged on a late result, and the proof fails on release
   1.1's calendar. Survivor 100's proof no longer needs the late-result rule
-  (run eco-01).
-- The ECO changes 1,548 endpoints, adds 10,596 cells and removes 4,346 dead
-  gates with every start cell in place. Sign-off's frozen check passes, and
-  its equiv check proves all 23,910 registers' next states equal to the
-  patched RTL's synthesized netlist.
-- Setup misses by 55.7 ps at SS in sign-off (27 endpoints, the worst at a
-  context bank's enable; -63.5 ps in the flow), and
-  25,769 nets were rerouted against a goal of 14,500. Hold, electrical,
-  power, rtl, routing and the drop (1.57% VDD, 1.53% VSS against 1.8%) pass
-  in a partial sign-off run.
+  (run eco-01, proofs rerun in run eco-03).
+- The ECO changes 1,548 endpoints, adds 11,060 cells and removes 4,284 dead
+  gates with every start cell in its place. New loads take the nearest leaf
+  of their signal's routed buffer tree, 5,642 start cells took a larger
+  size or the other threshold where the cell fits at its place, and five
+  context banks, whose write enable looks the waiting bits up after the
+  return crossbar's index, take their write clock through one buffer
+  (design review T1, T7). Sign-off's frozen check passes, with the removed
+  gates, the five buffers and their banks as its named exceptions.
+- Setup closes: +8.0 ps at SS and hold +10.8 ps at FF in the flow
+  (-63.5 ps in run eco-02); flat across the hierarchy +5.9 ps setup in mode
+  func at SS and +10.7 ps hold at FF in both modes (`make check-timing` on
+  the ECO's databases).
+- 31,546 nets were rerouted against the ECO's goal of 14,500, the one row of
+  `signoff/pending`: the ECO's own nets number 16,380, and the router
+  reroutes about as many neighbours.
+- Sign-off's whole run (`--record`) passed 28 checks on the ECO's top,
+  among them frozen, equiv, rtl, bench, gatesim, mutants, slack (36 of 36,
+  setup +12.9 ps at SS, hold +10.7 ps at FF), drc, lvs, exceptions and
+  routing; goals stayed open on nets_rerouted, and levels failed because the
+  tile's run of the session lay outside `build/signoff/hash_tile`. After a
+  whole tile run there (SIGNOFF PASS), power, ir and levels passed again
+  (`--only`, 354.6 mW, drop 1.58% against 1.8%); the first run's power had
+  left the tiles out. The tile's `--release` run passed on the same build.
 
-CI's equivalence step proves the ECO's netlist equal to the patched RTL.
-The two misses stand in `signoff/pending`. The tile is unchanged.
+CI's equivalence step proves the ECO's netlist equal to the patched RTL, and
+its flow gate passes 15 of 15 items on it.
 
 ## Targets and results
 
@@ -115,7 +131,7 @@ reports at both corners in `runs/reports/`. Times are at SS unless noted.
 | channels between tiles | at most 12 um | 11.66 um (columns), 11.61 um (rows) | top-10 |
 | outline | about 3:2, long side north; goals 10,940 and 185,700 um2 | 521.0 x 356.4 um (1.46), 185,681.5 um2; tile 10,937.9 um2 | top-11, tile-08 |
 | layers | tiles M1 to M6, top M1 to M7 | as specified | sign-off routing |
-| CI from a fresh clone | passes, about 30 minutes | 14 of 14 steps in 2,635 s with the ECO (commit 692aaf6, beside a partial sign-off run); 9 of 9 in 1,958 s before it (commit 479bdc7, machine otherwise idle) | `.ci/run` |
+| CI from a fresh clone | passes, about 30 minutes | 14 of 14 steps in 2,559 s with the ECO (commit c613a70, beside a whole sign-off run); 9 of 9 in 1,958 s before it (commit 479bdc7, machine otherwise idle) | `.ci/run`, eco-03 |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates.
@@ -132,10 +148,10 @@ estimates.
   SS).
 - Both levels are signed off (SIGNOFF PASS, runs tile-08 and top-11), and
   both pass the release bars (run release-1.1).
-- Open: the release 1.2 ECO (above), whose setup miss and rerouted nets are
-  the rows of `signoff/pending`. Its whole sign-off
-  run, its release runs and the own checks on its hierarchy have not run.
-  The weaknesses below stay open.
+- Open: the release 1.2 ECO (above). Its rerouted nets are the one row of
+  `signoff/pending`; its release run on the top, and a fresh-clone
+  `make signoff` or `make release` of both levels, have not run. The
+  weaknesses below stay open.
 - Weaknesses:
   - The drop at the SRAMs' Liberty power has 0.22% of margin in
     sign-off. On this grid the own IR check over the pads reads 0.25% (VDD)
@@ -176,14 +192,18 @@ estimates.
     (design review T4).
   - Sign-off's drc runs the deck on 382 of the top's 1,908 windows and 36
     of the tile's 120.
-  - The testbench's runs still repeat some blocks of the same shape. The
-    ECO stage's script repeats its extraction and route blocks, its GDS rule
-    mirrors the top's, and the late-result proof's harness mirrors survivor
-    100's.
-  - CI took 2,635 s from a fresh clone of commit 692aaf6, which adds the
-    ECO's build, flow gate, comparison and proof, beside a partial sign-off
-    run: 835 s over its 30-minute aim. Before the ECO it took 1,958 s on an
-    otherwise idle machine (commit 479bdc7).
+  - The testbench's runs still repeat some blocks of the same shape, and
+    the ECO's synthesis rule has the shape of the top's.
+  - Five context banks of the ECO write on a clock one buffer later than
+    they read; the SRAM view has no check between its two clocks, and the
+    gate-level runs are at zero delay (design review T7).
+  - Run eco-02's partial sign-off run counted no power for the tiles, since
+    no tile run lay where sign-off's levels check looks, so its power and
+    drop figures left the tiles out (run eco-03).
+  - CI took 2,559 s from a fresh clone of commit c613a70 beside a whole
+    sign-off run (2,635 s for commit 692aaf6): 759 s over its 30-minute aim,
+    most of it the ECO's build, flow gate, comparison and proof. Before the
+    ECO it took 1,958 s on an otherwise idle machine (commit 479bdc7).
 
 ## Using it
 
