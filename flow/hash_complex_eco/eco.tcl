@@ -60,6 +60,9 @@ proc signal {kind name {pin ""}} {
     port {
       set net [[$block findBTerm $name] getNet]
     }
+    clock {
+      set net [[[$block findInst $name] findITerm $pin] getNet]
+    }
   }
   if {$net eq "NULL"} {
     error "eco: no net for $kind $name $pin"
@@ -73,7 +76,9 @@ remove_fillers
 global_route -start_incremental
 
 # NEW CELLS AND NETS
+# An added register is made as its scan twin, as every register of the top is.
 foreach {name master} $new_cells {
+  regsub {^DFFHQNx1_} $master SDFHx1_ master
   set library_master [$db findMaster $master]
   if {$library_master eq "NULL"} {
     error "eco: no master $master"
@@ -106,6 +111,32 @@ foreach endpoint $endpoints {
     lappend orphans $old
   }
 }
+
+# ADDED REGISTERS ON THE SCAN CHAINS
+# An added register shares the clock leaf and the scan enable of the routed register that it
+# feeds, and takes the place just ahead of it in its chain.
+set added_registers {}
+foreach connection $connections {
+  lassign $connection cell pin kind name
+  if {$kind ne "clock"} {
+    continue
+  }
+  set flop [$block findInst $cell]
+  set donor [$block findInst $name]
+  set chain [[$donor findITerm SI] getNet]
+  [$flop findITerm SE] connect [[$donor findITerm SE] getNet]
+  [$flop findITerm SI] connect $chain
+  [$donor findITerm SI] disconnect
+  [$donor findITerm SI] connect [[$flop findITerm QN] getNet]
+  foreach net [list $chain [[$donor findITerm SE] getNet] [[$flop findITerm QN] getNet]] {
+    dict set touched [$net getName] 1
+  }
+  dict set added_registers $cell $donor
+}
+puts "ECO: [dict size $added_registers] registers added to the scan chains"
+set listing [open $reports/eco_added_registers.txt w]
+puts $listing [join [lsort [dict keys $added_registers]] \n]
+close $listing
 
 # DEAD GATES
 # remove_dead_gates NETS SPARE: removes each gate none of whose outputs has a load, starting
@@ -259,7 +290,17 @@ proc new_cell_spots {names} {
 }
 
 set new_names [dict keys $new_cells]
-set place [new_cell_spots $new_names]
+
+# new_spots: the new cells' spots, each added register beside the register that it feeds
+proc new_spots {names} {
+  global added_registers
+  set place [new_cell_spots $names]
+  dict for {name donor} $added_registers {
+    dict set place $name [list [[$donor getBBox] xCenter] [[$donor getBBox] yCenter]]
+  }
+  return $place
+}
+set place [new_spots $new_names]
 
 # NEAREST COPIES
 # A signal that the routed top already buffers is taken from the copy whose driver lies
@@ -318,7 +359,7 @@ set listing [open $reports/eco_removed.txt w]
 puts $listing [join [lsort $removed] \n]
 close $listing
 
-set place [new_cell_spots $new_names]
+set place [new_spots $new_names]
 
 foreach name $new_names {
   set inst [$block findInst $name]

@@ -407,11 +407,14 @@ def main():
     # CHANGED ENDPOINTS
     new_points = new.endpoints(args.skip)
     routed_points = routed.endpoints(args.skip)
-    missing = sorted(point for point in new_points if point not in routed_points)
+    # A register that the change adds is built as a new cell, so its own inputs are not compared.
+    added = {name for name, master in new_netlist.cells.items()
+             if name not in routed_netlist.cells and re.match(r"(DFF|SDF)", master)}
+    missing = sorted(point for point in new_points if point not in routed_points and point[0] not in added)
     if missing:
         sys.exit(f"eco_cones: {len(missing)} endpoints are not in the routed netlist, such as {missing[:3]}")
     changed = sorted(point for point, net in new_points.items()
-                     if new_signature[net] != routed_signature[routed_points[point]])
+                     if point[0] not in added and new_signature[net] != routed_signature[routed_points[point]])
     if args.expect_equal:
         for name, pin in changed[:10]:
             print(f"eco_cones: {name}/{pin} differs")
@@ -535,6 +538,8 @@ def main():
         name, pin = new.driver[net]
         master = new_netlist.cells[name]
         if new.is_boundary(master):
+            if name in added:
+                return added_register(name, pin)
             if args.reuse == "function":
                 return f"pin {name} {pin}"
             if ("out", name, pin) not in carrier:
@@ -548,6 +553,54 @@ def main():
             for input_pin, input_net in sorted(new_netlist.pins[name].items()):
                 if directions[master][input_pin] != "OUTPUT":
                     connections.append((cell, input_pin, reference(input_net)))
+        return f"net {new_nets[net]}"
+
+    # ADDED REGISTERS
+    # An added register keeps its name. Its clock is the leaf net of a routed register that it
+    # feeds, which the layout step reads from that register's clock pin.
+    loads = defaultdict(list)
+    for cell, pins in new_netlist.pins.items():
+        for pin, net in pins.items():
+            if directions[new_netlist.cells[cell]][pin] != "OUTPUT":
+                loads[net].append(cell)
+
+    def added_register(name, pin):
+        master = new_netlist.cells[name]
+        net = new_netlist.pins[name][pin]
+        if net in new_nets:
+            return f"net {new_nets[net]}"
+        new_nets[net] = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
+        cells[name] = master
+        connections.append((name, pin, f"net {new_nets[net]}"))
+        # The first routed registers that it reaches through gates, in breadth-first order
+        donors = []
+        front = [net]
+        seen = {net}
+        while front and not donors:
+            following = []
+            for load_net in front:
+                for cell in loads[load_net]:
+                    cell_master = new_netlist.cells[cell]
+                    if cell in routed_netlist.cells and re.match(r"(DFF|SDF)", routed_netlist.cells[cell]):
+                        donors.append(cell)
+                    elif not new.is_boundary(cell_master):
+                        for output_pin, output_net in new_netlist.pins[cell].items():
+                            if directions[cell_master][output_pin] == "OUTPUT" and output_net not in seen:
+                                seen.add(output_net)
+                                following.append(output_net)
+            front = following
+        # A register of the same module comes first.
+        module = name.rsplit(".", 1)[0]
+        donors = sorted(set(donors), key=lambda cell: (cell.rsplit(".", 1)[0] != module, cell))
+        if not donors:
+            sys.exit(f"eco_cones: the added register {name} feeds no routed register to take its clock from")
+        for input_pin, input_net in sorted(new_netlist.pins[name].items()):
+            if directions[master][input_pin] == "OUTPUT":
+                continue
+            if input_pin == "CLK":
+                connections.append((name, input_pin, f"clock {donors[0]} CLK"))
+            else:
+                connections.append((name, input_pin, reference(input_net)))
         return f"net {new_nets[net]}"
 
     sys.setrecursionlimit(100000)
@@ -600,6 +653,7 @@ def main():
     for name, pin in changed:
         kinds["port" if name == "PORT" else new_netlist.cells[name]] += 1
     print(f"eco_cones: {len(changed)} changed endpoints ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))})")
+    print(f"eco_cones: {len(added)} added registers{': ' + ', '.join(sorted(added)) if added else ''}")
     print(f"eco_cones: {len(cells)} new cells, {len(new_nets)} new nets, "
           f"{sum(1 for c in connections if not c[2].startswith('net'))} inputs from routed nets")
 
