@@ -12,12 +12,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
 # MODE
-# Every flop takes its scan input. The case value goes on the flops' scan-enable pins and not
-# on scan_en, because the timer passes no clock edge through a clock gate whose test enable is
-# held at 1. With the gates' test pins left free, every register is clocked by scan_clk and the
-# gates' own enable checks stay timed.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+# scan_en stays free, so that its tree is timed to the SE pin of every scan flop and the test pin
+# of every clock gate. Held at 1, it would stop the clock at every gate in the timer, and a case
+# value on the SE pins would leave them untimed.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

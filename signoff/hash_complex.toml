@@ -27,11 +27,12 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The tile's views of both modes, which carry the scan_en checks that the functional views lack.
 [[macro]]
 name = "hash_tile"
 lef = "build/hash_tile/views/hash_tile.lef"
 gds = "build/hash_tile/6_final.gds"
-lib = { slow = "build/hash_tile/views/hash_tile_SS.lib", typical = "build/hash_tile/views/hash_tile_TT.lib", fast = "build/hash_tile/views/hash_tile_FF.lib" }
+lib = { slow = "build/hash_tile/views/hash_tile_modes_SS.lib", typical = "build/hash_tile/views/hash_tile_modes_TT.lib", fast = "build/hash_tile/views/hash_tile_modes_FF.lib" }
 
 # SCAN
 [[inserted]]

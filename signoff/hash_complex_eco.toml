@@ -27,11 +27,12 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The tile's views of both modes, which carry the scan_en checks that the functional views lack.
 [[macro]]
 name = "hash_tile"
 lef = "build/hash_tile/views/hash_tile.lef"
 gds = "build/hash_tile/6_final.gds"
-lib = { slow = "build/hash_tile/views/hash_tile_SS.lib", typical = "build/hash_tile/views/hash_tile_TT.lib", fast = "build/hash_tile/views/hash_tile_FF.lib" }
+lib = { slow = "build/hash_tile/views/hash_tile_modes_SS.lib", typical = "build/hash_tile/views/hash_tile_modes_TT.lib", fast = "build/hash_tile/views/hash_tile_modes_FF.lib" }
 
 # SCAN
 [[inserted]]
@@ -44,12 +45,14 @@ reason = "the top's own flops are swapped to scan flops after the floorplan and 
 # Release 1.1's final top. The ECO adds and removes logic, so the netlist and its logic are not
 # held. Ports, pins and their order, the outline, the clock tree and every start cell's place
 # are. The except list, in its own file, names each gate that the ECO removed because the
-# changed registers no longer read it, and each buffer that it added to a context bank's write
-# clock, and nothing else.
+# changed registers no longer read it, each buffer that it added to a context bank's write
+# clock and that bank, and each register that it added, and nothing else. The check names a
+# changed clock sink by its cell, so such a bank is excepted whole; make check-eco-frozen holds
+# its place and its clock pins' drivers.
 [frozen]
 start = "build/hash_complex/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the gates excepted are the dead ends of the calendars' old fill and bank enable logic, removed by the ECO stage, and the buffers that delay the write clocks of the context banks whose new write enable lookup missed setup (the read clocks are unchanged)"
+reason = "the gates excepted are the dead ends of the calendars' old fill and bank enable logic and of the old reset fanout, removed by the ECO stage; the buffers delay the write clocks of the context banks whose new write enable lookup missed setup, and those banks are excepted as changed clock sinks (read clocks and places unchanged); the added register is the first reset register, a new clock sink"
 
 # ECO TARGETS
 # No start cell may move. New cells and rerouted nets are bounded at a tenth of the top's own

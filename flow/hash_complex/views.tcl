@@ -6,11 +6,21 @@ file mkdir $views
 
 # TIMING VIEW
 # One corner a session, as for the tile. The tiles come in as their own view of the corner, and
-# the SRAMs with their typical view, which is the only one the kit has.
+# the SRAMs with their typical view, which is the only one the kit has. The views of both modes
+# take the tile's views of both modes and leave scan_en free.
 set corner $::env(VIEW_CORNER)
-set libs [list $tile_views/hash_tile_$corner.lib]
+set modes [expr {[info exists ::env(VIEW_SET)] && $::env(VIEW_SET) eq "modes"}]
+if {$modes} {
+  set libs [list $tile_views/hash_tile_modes_$corner.lib]
+} else {
+  set libs [list $tile_views/hash_tile_$corner.lib]
+}
 foreach master $sram_masters {
   lappend libs $kit_lib_dir/$master.lib
+}
+if {$modes} {
+  write_timing_view $corner [dict create $corner $libs] $scan_enable
+  exit
 }
 write_timing_view $corner [dict create $corner $libs]
 

@@ -1,14 +1,20 @@
 # ABSTRACT VIEWS
 
-# write_timing_view CORNER ?LIBS?: the Liberty model of the final database at CORNER, with its
+# write_timing_view CORNER ?LIBS? ?FREE?: the Liberty model of the final database at CORNER, with its
 # extracted wires and its clock tree propagated; LIBS is a dict of corner to the Liberty files of
-# macros and blocks
-proc write_timing_view {corner {libs {}}} {
+# macros and blocks. FREE lists input ports whose case value is taken off the functional
+# constraints, and the view is then DESIGN_modes_CORNER.lib, with the checks of both modes.
+proc write_timing_view {corner {libs {}} {free {}}} {
   global build views design func_sdc
+  set name ${design}_$corner
+  set view_sdc $views/$design.$corner.sdc
+  if {[llength $free] > 0} {
+    set name ${design}_modes_$corner
+    set view_sdc $views/$design.modes.$corner.sdc
+  }
 
   # The views leave out the port driving cells, which write_timing_model would count into every arc.
   set source [open $func_sdc]
-  set view_sdc $views/$design.$corner.sdc
   set target [open $view_sdc w]
   foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} {
@@ -16,12 +22,15 @@ proc write_timing_view {corner {libs {}}} {
     }
   }
   close $source
+  if {[llength $free] > 0} {
+    puts $target "unset_case_analysis \[get_ports {$free}\]"
+  }
   close $target
 
   set ::clock_tree_built 1
   open_stage $build/6_final.odb $view_sdc [list $corner] $libs
   read_spef $build/6_final_$corner.spef
-  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+  write_timing_model -library_name $name $views/$name.lib
 }
 
 # write_physical_view CLOSED_LAYER: the LEF abstract of the loaded database, with every routing
