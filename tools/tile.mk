@@ -17,6 +17,8 @@ TILE_FUNC_SDC := constraints/$(TILE).func.sdc
 TILE_FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 TILE_SETUP := flow/$(TILE)/setup.tcl $(TILE_FLOW_LIB) $(TILE_FUNC_SDC)
 
+TILE_MODE_VIEWS := $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_modes_$(corner).lib)
+
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-stamps
 
 tile-synth: $(TILE_BUILD)/1_synth.v
@@ -26,7 +28,8 @@ tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_route.odb
 tile-eco: $(TILE_BUILD)/5_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds $(TILE_REPORTS)/final.png
-tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib $(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib
+tile-abstract: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_SS.lib $(TILE_VIEWS)/$(TILE)_TT.lib $(TILE_VIEWS)/$(TILE)_FF.lib \
+  $(TILE_MODE_VIEWS)
 
 # tile_stamp: the recipe of a stamp file, whose prerequisites are the inputs it sums, and
 # STAMP_TEXT, the tool options that a stage takes from here
@@ -136,3 +139,8 @@ $(TILE_VIEWS)/$(TILE)_FF.lib: $(TILE_BUILD)/abstract.sha
 
 $(TILE_VIEWS)/$(TILE)_TT.lib: $(TILE_BUILD)/abstract.sha
 	VIEW_CORNER=TT $(LAYPNR) -threads $(TILE_THREADS) -no_splash -exit -log $(TILE_REPORTS)/abstract_TT.log flow/$(TILE)/abstract.tcl
+
+# The views of both modes, for sign-off and hand-off, leave scan_en free. The top's layout reads
+# the functional views above.
+$(TILE_MODE_VIEWS): $(TILE_VIEWS)/$(TILE)_modes_%.lib: $(TILE_BUILD)/abstract.sha
+	VIEW_CORNER=$* VIEW_SET=modes $(LAYPNR) -threads $(TILE_THREADS) -no_splash -exit -log $(TILE_REPORTS)/abstract_modes_$*.log flow/$(TILE)/abstract.tcl

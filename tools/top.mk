@@ -21,6 +21,8 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_SRAMS := fakeregfile_64x64 fakeregfile_128x64
 TOP_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lib/NLDM/$(sram).lib)
 TOP_SRAM_LEFS := $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lef/$(sram).lef)
+# The layout reads the tile's functional views. It is timed in the functional mode alone, and
+# release 1.1's top must rebuild from these exact files. Sign-off reads the views of both modes.
 TOP_TILE_VIEWS := build/hash_tile/views/hash_tile.lef build/hash_tile/views/hash_tile_SS.lib \
   build/hash_tile/views/hash_tile_FF.lib
 

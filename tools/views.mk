@@ -46,8 +46,10 @@ TOP_VIEW_COPIES := $(foreach ext,gds v odb def,$(TOP_VIEWS)/$(TOP).$(ext)) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef) \
   $(foreach mode,func shift,$(TOP_VIEWS)/$(TOP).$(mode).sdc)
 TOP_VIEW_LOGS := $(TOP_VIEWS)/logs
+TOP_MODE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_modes_$(corner).lib)
 
-views-top: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) $(TOP_VIEW_COPIES)
+views-top: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) $(TOP_MODE_VIEWS) \
+  $(TOP_VIEW_COPIES)
 
 $(TOP_VIEWS)/abstract.sha: $(TOP_BUILD)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/6_final_$(corner).spef) \
   flow/$(TOP)/views.tcl flow/lib/views/abstract.tcl $(TOP_SETUP) $(TOP_SRAM_LIBS) \
@@ -63,6 +65,23 @@ $(TOP_VIEWS)/$(TOP)_TT.lib: $(TOP_VIEWS)/abstract.sha | $(TOP_VIEWS)/$(TOP)_SS.l
 
 $(TOP_VIEWS)/$(TOP)_FF.lib: $(TOP_VIEWS)/abstract.sha | $(TOP_VIEWS)/$(TOP)_TT.lib
 	VIEW_CORNER=FF $(LAYPNR) -threads $(VIEW_THREADS) -no_splash -exit -log $(TOP_VIEW_LOGS)/abstract_FF.log flow/$(TOP)/views.tcl
+
+# The views of both modes read the tile's and leave scan_en free. They follow the functional
+# views, one session at a time.
+$(TOP_VIEWS)/modes.sha: $(TOP_BUILD)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/6_final_$(corner).spef) \
+  flow/$(TOP)/views.tcl flow/lib/views/abstract.tcl $(TOP_SETUP) $(TOP_SRAM_LIBS) \
+  $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_modes_$(corner).lib) top-stamps
+	$(top_stamp)
+
+$(TOP_VIEWS)/$(TOP)_modes_SS.lib: $(TOP_VIEWS)/modes.sha | $(TOP_VIEWS)/$(TOP)_FF.lib
+	@mkdir -p $(TOP_VIEW_LOGS)
+	VIEW_CORNER=SS VIEW_SET=modes $(LAYPNR) -threads $(VIEW_THREADS) -no_splash -exit -log $(TOP_VIEW_LOGS)/abstract_modes_SS.log flow/$(TOP)/views.tcl
+
+$(TOP_VIEWS)/$(TOP)_modes_TT.lib: $(TOP_VIEWS)/modes.sha | $(TOP_VIEWS)/$(TOP)_modes_SS.lib
+	VIEW_CORNER=TT VIEW_SET=modes $(LAYPNR) -threads $(VIEW_THREADS) -no_splash -exit -log $(TOP_VIEW_LOGS)/abstract_modes_TT.log flow/$(TOP)/views.tcl
+
+$(TOP_VIEWS)/$(TOP)_modes_FF.lib: $(TOP_VIEWS)/modes.sha | $(TOP_VIEWS)/$(TOP)_modes_TT.lib
+	VIEW_CORNER=FF VIEW_SET=modes $(LAYPNR) -threads $(VIEW_THREADS) -no_splash -exit -log $(TOP_VIEW_LOGS)/abstract_modes_FF.log flow/$(TOP)/views.tcl
 
 $(TOP_VIEWS)/copies.sha: $(TOP_VIEW_SOURCES) top-stamps
 	$(top_stamp)
