@@ -60,17 +60,20 @@ bench: $(BENCH_BIN)
 # FOUR-STATE RESET CHECK IN POPPY
 # XCHECK_ARGS=+reset_cycles=N shortens the reset, and 0 leaves it out. The reset run then starts
 # from random register contents in the complex, once for each seed.
-POPPY_SIM := $(POPPY) sim --top hash_tb --threads 1 --build-threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/poppy \
-  --timescale 1ns/1ps $(BENCH_MODELS) $(BENCH_RTL) -f tb/bench.f +period_ns=$(BENCH_PERIOD_NS)
+# poppy_sim CACHE,SOURCES: the simulator's command for the bench from SOURCES
+poppy_sim = $(POPPY) sim --top hash_tb --threads 1 --build-threads $(BENCH_THREADS) --cache $(1)/poppy \
+  --timescale 1ns/1ps $(BENCH_MODELS) $(2) +period_ns=$(BENCH_PERIOD_NS)
+POPPY_SIM := $(call poppy_sim,$(BENCH_BUILD),$(BENCH_RTL) -f tb/bench.f)
 
-xcheck: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
-	@mkdir -p $(BENCH_BUILD)/poppy
+# xcheck_runs LOGS,SIM: the four-state run and the reset runs from random starts
+define xcheck_runs
+	@mkdir -p $(1)/poppy
 	@status=0; \
 	for run in xcheck $(addprefix random:,$(XCHECK_RANDOM_SEEDS)); do \
-	  log=$(BENCH_BUILD)/$$run.log; \
+	  log=$(1)/$$run.log; \
 	  case $$run in \
-	    xcheck) $(POPPY_SIM) +test=xcheck $(XCHECK_ARGS) > $$log 2>&1 ;; \
-	    *) $(POPPY_SIM) +test=reset --two-state=$$run --two-state-module hash_complex > $$log 2>&1 ;; \
+	    xcheck) $(2) +test=xcheck $(XCHECK_ARGS) > $$log 2>&1 ;; \
+	    *) $(2) +test=reset --two-state=$$run --two-state-module hash_complex > $$log 2>&1 ;; \
 	  esac; \
 	  code=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
@@ -81,6 +84,10 @@ xcheck: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+xcheck: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+	$(call xcheck_runs,$(BENCH_BUILD),$(POPPY_SIM))
 
 # RESET SHORTER THAN THE MINIMUM
 # A one-cycle reset lets a late result that a tile still holds in the second reset cycle fill its
@@ -187,6 +194,94 @@ calendar-rule-eco-bad: $(RULE_ECO_BAD_XBAR) $(BENCH_MODELS)
 .PHONY: rule-eco-bad-runs
 rule-eco-bad-runs:
 	$(call rule_bench,$(RULE_ECO_BAD_BUILD),$(filter-out %/hash_rsp_xbar.sv,$(RULE_ECO_RTL)) $(RULE_ECO_BAD_XBAR),$(RULE_ECO_TB))
+
+# READY AND RESET ON THE ECO COPY
+# Every run of the ECO bench with a checker bound into the complex, which fails when a port is
+# ready while the top's reset register or a tile's own one is low, or not ready while none is.
+# The bench can't look inside the complex itself, since its runs also go to the netlists. The
+# bad input is release 1.1's rtl/, whose top enters reset one cycle before ready falls.
+BENCH_ECO_RUNS := $(BENCH_RUNS) test=reset_ready
+READY_ECO_BUILD := $(BUILD)/bench-eco/ready
+READY_ECO_BAD_BUILD := $(BUILD)/bench-eco/ready_bad
+READY_ECO_TB := $(addprefix $(BUILD)/eco/,$(BENCH_TB) tb/reset_ready.sv)
+
+.PHONY: bench-reset-ready bench-reset-ready-bad
+
+# ready_bench OBJ,RTL: build the ECO bench with the checker into OBJ from RTL
+define ready_bench
+	@mkdir -p $(1)
+	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(1)/obj -o Vhash_tb \
+	  $(BENCH_MODELS) $(2) $(READY_ECO_TB) > $(1)/build.log 2>&1 \
+	  || { grep -E '%Error' $(1)/build.log | head -n 20; exit 1; }
+endef
+
+bench-reset-ready: $(BUILD)/eco/applied $(BENCH_MODELS)
+	$(call ready_bench,$(READY_ECO_BUILD),$(RULE_ECO_RTL))
+	@status=0; \
+	for run in $(BENCH_ECO_RUNS); do \
+	  log=$(READY_ECO_BUILD)/$$run.log; \
+	  $(READY_ECO_BUILD)/obj/Vhash_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if grep -q 'RESET READY' $$log; then \
+	    grep -m 1 'RESET READY' $$log; echo "FAIL $$run: ready against the reset registers (see $$log)"; status=1; \
+	  elif [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    echo "PASS $$run: ready held to the reset registers"; \
+	  else \
+	    echo "FAIL $$run: the bench failed (see $$log)"; status=2; \
+	  fi; \
+	done; \
+	exit $$status
+
+bench-reset-ready-bad: $(BUILD)/eco/applied $(BENCH_RTL) $(BENCH_MODELS)
+	$(call ready_bench,$(READY_ECO_BAD_BUILD),$(BENCH_RTL))
+	@log=$(READY_ECO_BAD_BUILD)/test=reset_ready.log; \
+	$(READY_ECO_BAD_BUILD)/obj/Vhash_tb +test=reset_ready +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'RESET READY.*while a reset register is low' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	  grep -m 1 'RESET READY.*while a reset register is low' $$log; \
+	  echo "PASS bench-reset-ready-bad: the ready run fails on release 1.1's reset"; \
+	else \
+	  echo "FAIL bench-reset-ready-bad: no ready failure on release 1.1's rtl/ (see $$log)"; exit 1; \
+	fi
+
+# FOUR-STATE RESET CHECK AND RESET LENGTH ON THE ECO COPY
+# The checks of make signoff, on the RTL that is delivered. In the patched RTL the top and the
+# tiles are in reset in the same cycles, and ready follows rst_n by two cycles. After a one-cycle
+# reset ready is high in its next cycle, and a beat accepted there is reserved while the top is
+# in reset and dropped without a response. The target passes only when the ready run shows such
+# a beat; the bad input is a reset of the minimum length, which loses none.
+ECO_BENCH_BUILD := $(BUILD)/bench-eco/bench
+ECO_BENCH_BIN := $(ECO_BENCH_BUILD)/obj/Vhash_tb
+ECO_BENCH_TB := $(addprefix $(BUILD)/eco/,$(BENCH_TB))
+ECO_POPPY_SIM = $(call poppy_sim,$(ECO_BENCH_BUILD),$(RULE_ECO_RTL) $(ECO_BENCH_TB))
+
+.PHONY: xcheck-eco reset-length-eco reset-length-eco-bad
+
+$(ECO_BENCH_BIN): $(BUILD)/eco/applied $(BENCH_MODELS)
+	@mkdir -p $(ECO_BENCH_BUILD)
+	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(ECO_BENCH_BUILD)/obj -o Vhash_tb \
+	  $(BENCH_MODELS) $(RULE_ECO_RTL) $(ECO_BENCH_TB) > $(ECO_BENCH_BUILD)/build.log 2>&1 \
+	  || { grep -E '%Error' $(ECO_BENCH_BUILD)/build.log | head -n 20; exit 1; }
+
+xcheck-eco: $(BUILD)/eco/applied $(BENCH_MODELS)
+	$(call xcheck_runs,$(ECO_BENCH_BUILD),$(ECO_POPPY_SIM))
+
+reset-length-eco: $(ECO_BENCH_BIN)
+	@log=$(ECO_BENCH_BUILD)/reset-length-$(RESET_SHORT_CYCLES).log; \
+	$(ECO_BENCH_BIN) +test=reset_ready +reset_cycles=$(RESET_SHORT_CYCLES) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	lost=$$(awk '/^reset from cycle / { reset[$$4] = 1 } /^NO RESPONSE / && (($$NF - 1) in reset) { print; exit }' $$log); \
+	if [ -n "$$lost" ] && grep -q '^BENCH FAIL' $$log; then \
+	  echo "$$lost"; \
+	  echo "PASS reset-length-eco: a $(RESET_SHORT_CYCLES)-cycle reset loses a beat accepted in the cycle after it"; \
+	else \
+	  echo "FAIL reset-length-eco: no beat lost after a $(RESET_SHORT_CYCLES)-cycle reset (see $$log)"; exit 1; \
+	fi
+
+reset-length-eco-bad: $(ECO_BENCH_BIN)
+	@if $(MAKE) --no-print-directory reset-length-eco RESET_SHORT_CYCLES=2; then \
+	  echo "FAIL reset-length-eco-bad: a 2-cycle reset passed as too short"; exit 1; \
+	else echo "PASS reset-length-eco-bad: a 2-cycle reset loses no beat"; fi
 
 # WORKLOAD ACTIVITY DUMP
 # A second build of the bench with the dump compiled in, so the checking runs above stay without it.
