@@ -46,8 +46,10 @@ $(ECO)/applied: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/bench.f $(ECO_PATCHE
 $(ECO_RTL) $(ECO_TB): $(ECO)/applied
 
 # SIGN-OFF CHECKS RUN IN CI
-function:
-	$(SIGNOFF) run signoff/hash_complex.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+# On the RTL that is delivered: the copy with every patch applied, which the ECO's
+# configuration names.
+function: eco-sources
+	$(SIGNOFF) run signoff/hash_complex_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 early: tile-place top-place
 	$(SIGNOFF) run signoff/hash_tile.toml --early $(BUILD)/hash_tile/3_place.def --out $(BUILD)/signoff/hash_tile.early
@@ -216,6 +218,7 @@ ci-layout:
 
 ci:
 	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory eco-sources
 	@$(MAKE) --no-print-directory ci-checks > $(BUILD)/ci_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
 	wait $$checks; status=$$?; \
@@ -230,7 +233,7 @@ FINAL_CHECKS := CHECK_TOP_NETLIST=$(ECO_BUILD)/6_final.v CHECK_TILE_NETLIST=$(TI
   CHECK_TOP_SPEF=$(ECO_BUILD)/6_final_SS.spef CHECK_TILE_SPEF=$(TILE_BUILD)/6_final_SS.spef \
   CHECK_TOP_DEF=$(ECO_BUILD)/6_final.def CHECK_TOP_DATABASE=$(ECO_BUILD)/6_final.odb \
   SCAN_TOP_DATABASE=$(ECO_BUILD)/6_final.odb SIGNOFF_TOP_POWER=$(BUILD)/signoff/hash_complex_eco/power/instances.tsv
-SIGNOFF_STEPS := signoff-tile signoff-eco scan-shift xcheck reset-length calendar-rule-eco check-vt check-timing check-power check-ir
+SIGNOFF_STEPS := signoff-tile signoff-eco scan-shift xcheck-eco reset-length-eco calendar-rule-eco check-vt check-timing check-power check-ir
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff-tile signoff-top signoff-eco release release-tile release-top release-eco
