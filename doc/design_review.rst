@@ -11,7 +11,8 @@ had only the requirements, the changed plan and the built layout to work
 from. None of them breaks a requirement. T1 to T6 come from a review of the
 calendar patch of release 1.2, which had only the requirements, the interface
 specification's Contexts section and the patch to work from. T7 comes from
-reading the ECO's write clock change in run eco-03.
+reading the ECO's write clock change in run eco-03. U1 and U2 were found after
+run eco-03, in the RTL's reset path and in the shift constraints.
 
 Tests are testbench runs named by their plusarg. The assertions are the RTL's
 own (one arrival per stage per cycle, arrival in exactly the predicted cycle,
@@ -277,8 +278,8 @@ the commit that adds the testbench.
        write clock of each context bank whose enable still misses by one
        buffer, its read clock unchanged.
      - the ECO's timing at SS and FF in the flow and in sign-off
-     - closed in the flow: +8.0 ps setup at SS, +10.8 ps hold at FF, five
-       banks' write clocks delayed (run eco-03); sign-off's whole run is
+     - closed in the flow: +9.1 ps setup at SS, +10.8 ps hold at FF, three
+       banks' write clocks delayed (run eco-04); sign-off's whole run is
        named in the README
    * - T2
      - Legal traffic never sends a late result to a context that is not
@@ -316,7 +317,7 @@ the commit that adds the testbench.
      - low
      - The Reset section and the plan say what release 1.2 does.
      - the reset bench runs on the ECO copy
-     - closed (the reset-length check still shows the release 1.1 case)
+     - closed
    * - T6
      - A wildcard in the ``[frozen]`` table's except list, such as one for
        fill names, would also pass removals of any filler, decap or gate
@@ -325,12 +326,13 @@ the commit that adds the testbench.
      - The table excepts only the exact names of the gates that the ECO
        removed, which its stage writes, and no fill pattern.
      - sign-off frozen on the ECO's top
-     - closed: frozen passes with the 4,346 removed gates as the only
-       exceptions (run eco-02). Since run eco-03 the list also names the
-       five write clock buffers and the five banks that they clock, since
-       sign-off reports a sink's new clock driver by the sink's name; an
-       exception names the bank for every kept item, its place included,
-       and only frozen's clock_tree item reported it.
+     - closed: frozen passes with the removed gates as the only
+       exceptions (run eco-02). Since run eco-04 the list also names the
+       three write clock buffers with the banks that they clock and the
+       added reset register. Sign-off reports a changed clock sink by its
+       cell's name, so a bank is excepted for every kept item, its place
+       included, and ``make check-eco-frozen`` holds each excepted bank's
+       place and its clock pins' drivers instead.
    * - T7
      - A context bank whose write clock is delayed by a buffer writes later
        than its read clock reads. A read and a write of one word in the same
@@ -344,4 +346,31 @@ the commit that adds the testbench.
      - hold at FF in the flow and sign-off's slack; gate-level simulation
        runs at zero delay and does not see it
      - open as a limit of the SRAM view: hold at FF is +10.8 ps in the flow
-       (run eco-03)
+       (run eco-04)
+   * - U1
+     - ``sN_req_ready`` was high in cycle R+1 of a reset from R, the first
+       cycle in which the top's logic was in reset, since it followed the
+       top's reset register by a cycle. A beat accepted there was reserved in
+       R+2 by a reservation unit still in reset and never answered, with
+       resets of 2 to 5 cycles alike.
+     - high
+     - The top registers ``rst_n`` twice at its corner. Its own logic takes
+       the second register, and the tiles and the ready registers the first,
+       so both levels are in reset in cycles R+2 to R+n+1 and ready is low in
+       exactly those. The change is a patch in ``eco/``, laid out by the ECO.
+     - the bench's reset_ready run, also inside the reset runs, with a
+       checker of ready against the reset registers (``make
+       bench-reset-ready``; ``make bench-reset-ready-bad`` fails release
+       1.1's RTL in R+1), and ``make reset-length-eco``
+     - closed (run eco-04)
+   * - U2
+     - The shift constraints of both levels held every scan flop's SE pin at
+       1, so no setup or hold check ended on any of the 84,014 SE pins in
+       either mode, and the views, written from the functional constraints,
+       carried no check on ``scan_en``.
+     - medium
+     - ``scan_en`` is left free in mode shift, and views of both modes carry
+       its checks. The top's sign-off reads the tile's.
+     - sign-off's slack on both levels, the flow gate
+     - closed: SE hold +34.7 ps at SS and +11.1 ps at FF in the tile, +40.8
+       ps at FF flat (run eco-04)

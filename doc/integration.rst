@@ -268,10 +268,11 @@ Reset
 
 ``rst_n`` is synchronous and active low, and the block contains no reset
 synchronizer. The chip must drive it from logic clocked by ``clk``, within
-the 430 ps input budget. Inside, it is registered once at the southwest
-corner, and that register resets the top and drives every tile's
-``rst_n``, which each tile registers again. The complex has one clock and
-one reset, so no part of it can be reset alone.
+the 430 ps input budget. Inside, it is registered twice at the southwest
+corner. The first register drives every tile's ``rst_n``, which each tile
+registers again, and the ports' ready registers. The second resets the top's
+own logic, so the top and the tiles are in reset in the same cycles. The
+complex has one clock and one reset, so no part of it can be reset alone.
 
 ``rst_n`` must be held low for at least the minimum length given in the
 interface specification, section Ready and reset. The same section gives
@@ -461,8 +462,11 @@ Hand-off views
 databases (``make all`` includes it). The tile's stand in
 ``build/hash_tile/views/`` and the top's in ``build/hash_complex/views/``.
 Each Liberty file is written in a session with its corner alone, from the
-mode's constraints without the driving cells. ``make views-tile`` and
-``make views-top`` build one level.
+functional constraints without the driving cells. The views of both modes
+leave ``scan_en`` free, so they carry its setup and hold checks, and are the
+ones to time against. The functional views hold ``scan_en`` at 0, and the top's
+layout reads the tile's. ``make views-tile`` and ``make views-top`` build one
+level.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +480,10 @@ mode's constraints without the driving cells. ``make views-tile`` and
    * - abstract (LEF)
      - ``hash_tile.lef``, M1 to M6 closed but the pin strips, supply pins on M6
      - ``hash_complex.lef``, M1 to M8 closed but the pin strips, supply pins on M9
-   * - timing model (Liberty)
+   * - timing model of both modes (Liberty)
+     - ``hash_tile_modes_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``hash_complex_modes_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - timing model of mode ``func`` (Liberty)
      - ``hash_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``hash_complex_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - final netlist (Verilog)

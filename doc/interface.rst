@@ -146,7 +146,7 @@ Irregular sequences are handled as follows:
   with no context. A beat of another kind in that cycle starts its own request
   as usual. When the broken key was granted an engine, that engine still gets
   a second beat in the next cycle (with undefined key bits), so its schedule
-  holds; the result is parked or written to its context as usual.
+  holds, and its result is dropped.
 - A CONFIG beat on stages 1 to 3 writes nothing and is answered with a miss
   and no context.
 
@@ -156,38 +156,36 @@ Ready and reset
 ``rst_n`` must be held low for at least 2 cycles. Let ``rst_n`` be low in
 cycles R to R+n-1 (n >= 2) and high from R+n on.
 
+The complex registers ``rst_n`` twice at its clock corner. The top's logic
+takes the second register, so it is cleared at the ends of cycles R+2 to
+R+n+1. Each tile registers the first register again, so its logic is cleared
+at the ends of the same cycles.
+
 - ``sN_req_ready`` in cycle c equals ``rst_n`` in cycle c-2: it is low in
-  cycles R+2 to R+n+1 and high again from R+n+2. No beat is accepted while it
-  is low.
-- Beats accepted in cycles R and R+1 are dropped, with no response.
-- Every request accepted before the reset whose slot is R+2 or later is
-  dropped, with no response. ``sN_rsp_valid`` is low from cycle R+2 until the
-  slot of the first request accepted after the reset.
+  cycles R+2 to R+n+1, exactly the cycles in which any logic behind the port
+  is in reset, and high again from R+n+2. No beat is accepted while it is low.
+- Every request accepted in cycle R+1 or earlier whose slot is R+3 or later
+  is dropped, with no response. Beats accepted in cycles R and R+1 are among
+  them. ``sN_rsp_valid`` is low from cycle R+3 until the slot of the first
+  request accepted after the reset.
 
 A reset also frees every context, makes every engine idle and clears every
 arrival mask, sets the configuration registers to their reset values, and
 clears the profile table's lane enables and key-length bits in every tile.
-Seeds and group sizes are kept. SRAM contents are not cleared, and no word is
-returned before it is written again. The port priority rotation starts again
-(see Choice). A reset also drops every result that arrives in cycle R+1 or
-later from a request accepted before the reset, in the tiles and on the return
-path, so no such result reaches a bank or fills a context.
+Seeds and group sizes are kept. A seed or group-size write issued in cycle
+R-2 or earlier takes effect in every tile, even when the reset drops its
+response, and one issued in R-1, R or R+1 takes effect in none. SRAM contents
+are not cleared, and no word is returned before it is written again. The port
+priority rotation starts again (see Choice). A reset also drops every result
+that arrives in cycle R+2 or later from a request accepted in R+1 or earlier,
+in the tiles and on the return path, so no such result reaches a bank or fills
+a context.
 
-The minimum of 2 cycles comes from the reset registers. The top registers
-``rst_n`` once and each tile registers it again, so the top's logic is cleared
-at the ends of cycles R+1 to R+n and the tiles' at the ends of cycles R+2 to
-R+n+1. The top must still be in reset in cycle R+2, for two reasons:
-
-- In cycle R+2 a tile's output register still holds a result from before the
-  reset, since the tile is first cleared at the end of that cycle. The return
-  path must drop it.
-- A beat accepted in cycle R+1, while ``sN_req_ready`` is still high, is
-  reserved in cycle R+2. It must meet a reservation unit that is still in
-  reset, because the port order starts again in cycle R+3.
-
-With a one-cycle reset, a late result held there reaches its context after
-the reset freed it. The calendar drops it, but the return path's arrival
-checks no longer match the results in flight.
+The minimum of 2 cycles comes from the first cycle after the reset. Ready is
+still high in cycle R+1, and a beat accepted there is reserved in R+2, while
+the top is in reset, and dropped. With n >= 2, R+1 lies inside the reset, and
+a beat offered in the first cycle after it, R+n, meets ready low. After a
+one-cycle reset, a beat offered in that cycle would be accepted and lost.
 
 The complex has one clock and one reset, so there is no reset of a part of
 the complex alone.
@@ -389,7 +387,9 @@ filled, and has a 16-bit tag and an age.
   instead. A context taken in the cycle of a tick starts at age 0. A write of
   the age period takes effect from cycle 3 after its CONFIG beat's issue
   cycle; the count in progress then ends as soon as it has reached the new
-  P - 1 or more.
+  P - 1 or more. A tick occurs in cycle t when the count had reached P - 1
+  or more in cycle t - 1, with the period in effect then, so a new period
+  ticks first in cycle 4.
 - A second pass that finds its context filled with the same tag but with the
   key-length error flag gets a miss with no context, and frees the context.
 - A context is freed by aging no earlier than 6P + 1 cycles after it is
@@ -398,8 +398,8 @@ filled, and has a 16-bit tag and an age.
   ahead of its context's age-out.
 - A stage never has two packets in flight with the same tag.
 
-A broken two-beat key that was granted late keeps its context until it ages
-out, because the stage is never told its index.
+A broken two-beat key that was granted late keeps its context waiting until
+it ages out, because the stage is never told its index.
 
 Configuration
 -------------
@@ -489,7 +489,7 @@ at the tile's edge and every output comes from a register.
    * - ``rst_n``
      - in
      - 1
-     - reset from the top's reset register, registered again in the tile
+     - reset from the top's first reset register, registered again in the tile
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -560,6 +560,14 @@ cycle T is seen by a key whose first beat is on the pins in cycle T + 1 or
 later. The top never sends a fourth beat while three are queued; a beat is
 queued from the cycle after it is written, two cycles after it is on the
 pins, until the second of its lane cycles.
+
+Tile reset: let the ``rst_n`` pin be low in cycles L to L + n - 1 (L = R + 1
+for a reset from R). The tile clears its logic at the ends of cycles L + 1 to
+L + n. The top may still send beats and profile writes in cycles L and L + 1,
+sends none from L + 2 to L + n + 3, and sends the first ones after the reset
+in L + n + 4 at the earliest. The tile delivers every result due on the
+``rsp_`` pins in cycle L + 1 or earlier and none due later, and the top takes
+the one in L and drops the one in L + 1.
 
 The top drives the tiles so that a request issued in cycle 0 reaches the
 tile's pins in cycle 3, and takes a tile's result from its pins in the

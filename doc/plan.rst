@@ -394,8 +394,8 @@ Channels
 ~~~~~~~~
 
 The column channels are 11.66 um and the row channel 11.61 um, under the
-12 um limit, and the south channel 10 um. A channel carries a segment of the clock trunk on double-width
-M6 and M7 with its buffers, the reset and scan wires of the tiles beside it
+12 um limit, and the south channel 10 um. A channel carries clock tree wires
+and buffers, the reset and scan wires of the tiles beside it
 and, in the row channel, the via stacks from M7 down to the south row's pins.
 The longest unbuffered stretch of a crossbar wire is from the band's lower
 edge over a north-row tile to a south-row pin, 5 + 80 + 12 = 97 um, which is
@@ -431,11 +431,14 @@ are both defined on the one port ``clk``. The chip selects the tester clock at
 its spine, so the two never run together, the complex has no clock mux, and
 the two clocks are exclusive in the constraints.
 
-``clk`` enters at the west end of the south channel. The top builds one
-balanced trunk, on double-width, double-spaced M6 and M7, through the south
-channel, the column channels, the row channel and the band, to the eight
-tiles' clock pins and to its own registers. Each tile has its own tree from
-its south-edge pin.
+``clk`` enters at the west end of the south channel. The router's tree
+builder builds one balanced tree from there through the south channel, the
+column channels, the row channel and the band, to the eight tiles' clock pins
+and to the top's own registers. Each tile has its own tree from its south-edge
+pin. At both levels the tree's wires are estimated with M5's resistance and
+capacitance, and the router may route them on any signal layer of the level.
+No layer is set for the clock. The only rule on its wires is the tree
+builder's default, double spacing at the default width on its upper levels.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +456,7 @@ its south-edge pin.
    * - top, port to the farthest tile pin
      - 650 - 200
      - about 450 ps
-   * - trunk to tile 3's pin
+   * - tree to tile 3's pin
      - about 500 um at about 0.5 ps/um, the rest is balancing delay
      - about 250 ps (estimate)
    * - band's northeast corner
@@ -463,9 +466,8 @@ its south-edge pin.
 
 The trees as built (runs tile-03, top-04 and checks-05) differ from this
 budget. The tile's own tree reaches its flops 175 to 233 ps after its pin at
-SS, with 19.5 ps of skew inside a copy. The top's tree is built by the
-router's tree builder from the clock pin at the southwest corner, with the
-tiles' models giving their own insertion, and it is up to 16 levels deep.
+SS, with 19.5 ps of skew inside a copy. The top's tree, with the tiles'
+models giving their own insertion, is up to 16 levels deep.
 The flat timing of both levels puts every flop 441 to 508 ps after the clock
 pin at SS (282 to 341 ps at FF), with 66.7 ps of skew across the hierarchy.
 The SRAMs' clock pins are taken off the net while the tree is built, and
@@ -479,37 +481,25 @@ asynchronous reset. A register with a reset is either ungated or behind a
 gate whose enable includes the reset, so the reset reaches it whatever its
 enable. Datapath registers have no reset.
 
-``rst_n`` is registered once at the southwest corner, and that register resets
-the top's logic and drives every tile's ``rst_n`` pin. Each tile registers it
-again, and a tile's reset therefore runs one cycle behind the top's. The net
-from the corner register must reach the band's far corner, about 750 um away,
+``rst_n`` is registered twice at the southwest corner. The first register
+drives every tile's ``rst_n`` pin and the ports' ready registers, and each
+tile registers it again. The second resets the top's own logic, so the top
+and the tiles are cleared at the ends of the same cycles, and ready, which
+follows the first register by a cycle, is low in exactly those cycles. The
+nets from both registers must reach the band's far corner, about 750 um away,
 within the cycle. At 0.8 ps/um and with the register's own delay that takes
-about 700 ps (estimate). Its fanout stays small because datapath registers
+about 700 ps (estimate). Their fanout stays small because datapath registers
 have no reset.
 
 The minimum reset length is 2 cycles. With ``rst_n`` low in cycles R to
-R + n - 1, the top's registers are cleared at the ends of cycles R + 1 to
-R + n and the tiles' at the ends of R + 2 to R + n + 1. The top must be
-cleared at the end of R + 2 as well, for two reasons:
-
-- During cycle R + 2 a tile's output register can still hold a result from
-  before the reset, because the tile is first cleared at the end of that
-  cycle. Otherwise the top's band register would take that result and write
-  it to a bank in R + 3. In release 1.1 a late result would also fill its
-  context again, so that a second pass with the old tag got the old result.
-  The calendar of release 1.2 drops it.
-- Ready falls only in R + 2, so a port can accept a beat in R + 1. The
-  reservation unit sees it in R + 2 and drops it only while in reset.
-  Otherwise it grants the beat under the port order from before the reset,
-  which starts again in R + 3, and the arrival masks no longer match their
-  stages.
-
-That needs n >= 2. With two cycles the two levels are in reset together in
-cycle R + 2, and nothing from before the reset reaches a bank after it. The
-requests in flight are cleared the same way, since every beat inside a tile
-is cleared at the end of R + 2. Run checks-13 shows both faults with a
-one-cycle reset. The port behaviour around a reset is given in the interface
-specification, section Ready and reset.
+R + n - 1, both levels are cleared at the ends of cycles R + 2 to R + n + 1,
+and ready is low in exactly those cycles. In cycle R + 2 a tile's output
+register can still hold a result from before the reset, and the top, in
+reset then too, drops it. A beat accepted in R + 1, while ready is still
+high, is reserved in R + 2 and dropped, so R + 1 must lie inside the reset,
+which needs n >= 2. After a one-cycle reset a beat offered in its first cycle
+would be accepted and lost. The port behaviour around a reset is given in the
+interface specification, section Ready and reset.
 
 Scan
 ----
