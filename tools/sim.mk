@@ -28,13 +28,18 @@ RESET_SHORT_CYCLES ?= 1
 # BENCH IN VERILATOR
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/bench.f tools/sim.mk
-	@mkdir -p $(BENCH_BUILD)
-	@echo "verilator: building the bench"
+# bench_build OBJ,SOURCES: the bench built into OBJ from SOURCES
+define bench_build
+	@mkdir -p $(1)
 	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(BENCH_BUILD)/obj -o Vhash_tb \
-	  $(BENCH_MODELS) $(BENCH_RTL) -f tb/bench.f > $(BENCH_BUILD)/build.log 2>&1 \
-	  || { grep -E '%Error' $(BENCH_BUILD)/build.log | head -n 20; exit 1; }
+	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(1)/obj -o Vhash_tb \
+	  $(BENCH_MODELS) $(2) > $(1)/build.log 2>&1 \
+	  || { grep -E '%Error' $(1)/build.log | head -n 20; exit 1; }
+endef
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/bench.f tools/sim.mk
+	@echo "verilator: building the bench"
+	$(call bench_build,$(BENCH_BUILD),$(BENCH_RTL) -f tb/bench.f)
 
 # Verilator closes every run with notices that start with "- ", so the last
 # line before them must be BENCH PASS.
@@ -118,27 +123,29 @@ RULE_TB := -f tb/bench.f tb/calendar_rule.sv
 
 .PHONY: calendar-rule calendar-rule-bad
 
-# rule_bench OBJ,RTL,TB: build the bench with the checker into OBJ from RTL and TB and run every bench run
-define rule_bench
-	@mkdir -p $(1)
-	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(1)/obj -o Vhash_tb \
-	  $(BENCH_MODELS) $(2) $(3) > $(1)/build.log 2>&1 \
-	  || { grep -E '%Error' $(1)/build.log | head -n 20; exit 1; }
+# checked_runs OBJ,RUNS,MARK,CHECK: each run of the bench in OBJ, failing on a line with MARK
+# from the checker of CHECK that it binds in
+define checked_runs
 	@status=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(2); do \
 	  log=$(1)/$$run.log; \
 	  $(1)/obj/Vhash_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if grep -q 'CALENDAR RULE' $$log; then \
-	    grep -m 1 'CALENDAR RULE' $$log; echo "FAIL $$run: calendar rule (see $$log)"; status=1; \
+	  if grep -q '$(3)' $$log; then \
+	    grep -m 1 '$(3)' $$log; echo "FAIL $$run: $(4) (see $$log)"; status=1; \
 	  elif [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
-	    echo "PASS $$run: calendar rule held"; \
+	    echo "PASS $$run: $(4) held"; \
 	  else \
 	    echo "FAIL $$run: the bench failed (see $$log)"; status=2; \
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+# rule_bench OBJ,RTL,TB: build the bench with the checker into OBJ from RTL and TB and run every bench run
+define rule_bench
+	$(call bench_build,$(1),$(2) $(3))
+	$(call checked_runs,$(1),$(BENCH_RUNS),CALENDAR RULE,calendar rule)
 endef
 
 calendar-rule: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/calendar_rule.sv
@@ -195,6 +202,31 @@ calendar-rule-eco-bad: $(RULE_ECO_BAD_XBAR) $(BENCH_MODELS)
 rule-eco-bad-runs:
 	$(call rule_bench,$(RULE_ECO_BAD_BUILD),$(filter-out %/hash_rsp_xbar.sv,$(RULE_ECO_RTL)) $(RULE_ECO_BAD_XBAR),$(RULE_ECO_TB))
 
+# Since the top and the tiles are in reset in the same cycles, the result that the bad return
+# crossbar keeps reaches the calendar while it is still in reset, and the checker, rightly, sees
+# nothing. The second bad input is a calendar that marks a context filled, not waiting, when a
+# late lookup takes it, so its late result meets a context that is not waiting.
+RULE_ECO_BAD_TAKE_BUILD := $(BUILD)/bench-eco/rule_bad_take
+RULE_ECO_BAD_TAKE := $(RULE_ECO_BAD_TAKE_BUILD)/hash_calendar.sv
+
+.PHONY: calendar-rule-eco-bad-take rule-eco-bad-take-runs
+
+$(RULE_ECO_BAD_TAKE): $(BUILD)/eco/applied
+	@mkdir -p $(@D)
+	@test "$$(grep -c 'state_q <= CONTEXT_WAITING;' $(BUILD)/eco/rtl/hash_calendar.sv)" = 1 || { \
+	  echo "FAIL calendar-rule-eco-bad-take: $(BUILD)/eco/rtl/hash_calendar.sv lacks a single take"; exit 1; }
+	@sed -e 's/state_q <= CONTEXT_WAITING;/state_q <= CONTEXT_FILLED;/' $(BUILD)/eco/rtl/hash_calendar.sv > $@
+
+calendar-rule-eco-bad-take: $(RULE_ECO_BAD_TAKE) $(BENCH_MODELS)
+	@$(MAKE) --no-print-directory rule-eco-bad-take-runs > $(RULE_ECO_BAD_TAKE_BUILD)/runs.log 2>&1; status=$$?; \
+	grep -E '^FAIL|CALENDAR RULE' $(RULE_ECO_BAD_TAKE_BUILD)/runs.log | head -n 2; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL .*: calendar rule' $(RULE_ECO_BAD_TAKE_BUILD)/runs.log; then \
+	  echo "PASS calendar-rule-eco-bad-take: the checker fails on a calendar that takes late contexts as filled"; \
+	else echo "FAIL calendar-rule-eco-bad-take: the checker passed the bad calendar"; exit 1; fi
+
+rule-eco-bad-take-runs:
+	$(call rule_bench,$(RULE_ECO_BAD_TAKE_BUILD),$(filter-out %/hash_calendar.sv,$(RULE_ECO_RTL)) $(RULE_ECO_BAD_TAKE),$(RULE_ECO_TB))
+
 # READY AND RESET ON THE ECO COPY
 # Every run of the ECO bench with a checker bound into the complex, which fails when a port is
 # ready while the top's reset register or a tile's own one is low, or not ready while none is.
@@ -207,34 +239,12 @@ READY_ECO_TB := $(addprefix $(BUILD)/eco/,$(BENCH_TB) tb/reset_ready.sv)
 
 .PHONY: bench-reset-ready bench-reset-ready-bad
 
-# ready_bench OBJ,RTL: build the ECO bench with the checker into OBJ from RTL
-define ready_bench
-	@mkdir -p $(1)
-	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(1)/obj -o Vhash_tb \
-	  $(BENCH_MODELS) $(2) $(READY_ECO_TB) > $(1)/build.log 2>&1 \
-	  || { grep -E '%Error' $(1)/build.log | head -n 20; exit 1; }
-endef
-
 bench-reset-ready: $(BUILD)/eco/applied $(BENCH_MODELS)
-	$(call ready_bench,$(READY_ECO_BUILD),$(RULE_ECO_RTL))
-	@status=0; \
-	for run in $(BENCH_ECO_RUNS); do \
-	  log=$(READY_ECO_BUILD)/$$run.log; \
-	  $(READY_ECO_BUILD)/obj/Vhash_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if grep -q 'RESET READY' $$log; then \
-	    grep -m 1 'RESET READY' $$log; echo "FAIL $$run: ready against the reset registers (see $$log)"; status=1; \
-	  elif [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
-	    echo "PASS $$run: ready held to the reset registers"; \
-	  else \
-	    echo "FAIL $$run: the bench failed (see $$log)"; status=2; \
-	  fi; \
-	done; \
-	exit $$status
+	$(call bench_build,$(READY_ECO_BUILD),$(RULE_ECO_RTL) $(READY_ECO_TB))
+	$(call checked_runs,$(READY_ECO_BUILD),$(BENCH_ECO_RUNS),RESET READY,ready against the reset registers)
 
 bench-reset-ready-bad: $(BUILD)/eco/applied $(BENCH_RTL) $(BENCH_MODELS)
-	$(call ready_bench,$(READY_ECO_BAD_BUILD),$(BENCH_RTL))
+	$(call bench_build,$(READY_ECO_BAD_BUILD),$(BENCH_RTL) $(READY_ECO_TB))
 	@log=$(READY_ECO_BAD_BUILD)/test=reset_ready.log; \
 	$(READY_ECO_BAD_BUILD)/obj/Vhash_tb +test=reset_ready +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	if grep -q 'RESET READY.*while a reset register is low' $$log && ! grep -q '^BENCH PASS' $$log; then \
@@ -258,11 +268,7 @@ ECO_POPPY_SIM = $(call poppy_sim,$(ECO_BENCH_BUILD),$(RULE_ECO_RTL) $(ECO_BENCH_
 .PHONY: xcheck-eco reset-length-eco reset-length-eco-bad
 
 $(ECO_BENCH_BIN): $(BUILD)/eco/applied $(BENCH_MODELS)
-	@mkdir -p $(ECO_BENCH_BUILD)
-	@$(VERILATOR) --binary --timing --top-module hash_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --threads 1 --build-jobs $(BENCH_THREADS) -Mdir $(ECO_BENCH_BUILD)/obj -o Vhash_tb \
-	  $(BENCH_MODELS) $(RULE_ECO_RTL) $(ECO_BENCH_TB) > $(ECO_BENCH_BUILD)/build.log 2>&1 \
-	  || { grep -E '%Error' $(ECO_BENCH_BUILD)/build.log | head -n 20; exit 1; }
+	$(call bench_build,$(ECO_BENCH_BUILD),$(RULE_ECO_RTL) $(ECO_BENCH_TB))
 
 xcheck-eco: $(BUILD)/eco/applied $(BENCH_MODELS)
 	$(call xcheck_runs,$(ECO_BENCH_BUILD),$(ECO_POPPY_SIM))
