@@ -438,6 +438,16 @@ clock gates, 5% OCV and 30 ps uncertainty; clocks ideal before the tree.
      - not reported
      - 0 (router)
      - 11,060 cells added, 4,284 removed, 5,642 start cells resized in place
+   * - eco-04 ready at reset, scan enable in shift
+     - aad130e scripts on the fbd78a2 build
+     - top
+     - ECO on the final top, routed, signed off whole
+     - +9.1
+     - 0
+     - +10.8 at FF
+     - not reported
+     - 0 (router)
+     - 10,642 cells added, 4,291 removed, 5,525 start cells resized in place
 
 Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``top-02-five-lanes.rst``, ``checks-01.rst``, ``tile-03-routed.rst``,
@@ -452,4 +462,4 @@ Records: ``tile-01-modulo.rst``, ``tile-02-lanes.rst``, ``top-01-placed.rst``,
 ``checks-15-final.rst``, ``checks-16-rule.rst``, ``release-1.0.rst``,
 ``top-09-row.rst``, ``top-10-straps.rst``, ``tile-08-signoff.rst``,
 ``top-11-signoff.rst``, ``checks-17-final.rst``, ``release-1.1.rst``,
-``checks-18-ir-current.rst``, ``eco-01.rst``, ``eco-02.rst``, ``eco-03.rst``.
+``checks-18-ir-current.rst``, ``eco-01.rst``, ``eco-02.rst``, ``eco-03.rst``, ``eco-04.rst``.

@@ -19,18 +19,18 @@ hash_complex-eco,bench_cycles,1984
 hash_complex-eco,bench_lookups_per_ns,4.2017
 hash_complex-eco,bench_steady_from_ns,187.545
 hash_complex-eco,bench_steady_to_ns,1710.74
-hash_complex-eco,cell_area_um2,21696.2
+hash_complex-eco,cell_area_um2,21657
 hash_complex-eco,core_area_um2,183791
 hash_complex-eco,die_area_um2,185682
 hash_complex-eco,excepted_endpoints,0
-hash_complex-eco,exceptions,2
-hash_complex-eco,hold_slack_ns,0.010675
+hash_complex-eco,exceptions,1
+hash_complex-eco,hold_slack_ns,0.010683
 hash_complex-eco,period_ns,0.952
-hash_complex-eco,power_mw,354.61
-hash_complex-eco,setup_slack_ns,0.012861
-hash_complex-eco,synth_cells,79585
-hash_complex-eco,timed_endpoints,110463
-hash_complex-eco,wire_length_um,2.49084e+06
+hash_complex-eco,power_mw,354.579
+hash_complex-eco,setup_slack_ns,0.012684
+hash_complex-eco,synth_cells,78910
+hash_complex-eco,timed_endpoints,134386
+hash_complex-eco,wire_length_um,2.48156e+06
 hash_tile,bench_cycles,1984
 hash_tile,bench_lookups_per_ns,4.2017
 hash_tile,bench_steady_from_ns,187.545
